@@ -1,0 +1,153 @@
+==========================
+Helmond-OCE design review
+==========================
+
+The plan of Helmond-OCE was reviewed before design work by working concrete cases through it and recomputing its budgets.
+Each finding below was shown with a failing case, and each fix is now part of the Helmond-OCE specification, interface or implementation.
+Findings DR-24 to DR-27 come from a second review of the plan against the coding rules and the resets.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Sibling nodes whose entries share one 32-bit planar-buffer word both read it before the first writes. The second write-back restores the first node's old entry, because the macro has no write mask.
+     - serious
+     - Each node writes back the merged word in the cycle after its compare, before the next read, and a bypass register holding the last written word is matched on the word address.
+     - ``+test=siblings``, on all three axes
+   * - DR-2
+     - With the context store read one cycle ahead, the SRAM output, select, bypass, range multiply and renormalization take about 1,100 to 1,200 ps against about 1,090 ps.
+     - serious
+     - The store is read two cycles ahead into a register, with a bypass at distances one and two. The SRAM is planned at 330 ps.
+     - placed timing of the coder loop at SS, run record in runs/, and ``+test=ctx_reuse``
+   * - DR-3
+     - Under backpressure a carry run held in the output FIFO overflows it when it resolves, or deadlocks the lane when the resolving bin is never coded.
+     - serious
+     - A valid/ready bin queue lets the coder stall on any bin. The packer keeps the run as a count, and its almost-full flag reserves two items for each bin in flight plus the flush.
+     - ``+test=backpressure``, with direct-coded points whose low bits are all ones
+   * - DR-4
+     - Writes to an enabled lane got ERROR, so the enable itself could not be cleared, and only a core reset of every lane stopped a lane.
+     - serious
+     - The control register is writable at any time. Clearing the enable stops the lane at its slice end and sets ``STATUS.idle``, and only parameter and table writes to a lane that is not idle get ERROR.
+     - ``+test=disable_reload``
+   * - DR-5
+     - With inputs always valid, the next slice's first node arrives while the last write-back is pending, and the sweep either fights it for the port or lets an old entry survive.
+     - serious
+     - The lane drains the last write-back and context update, then clears the buffers, context store, bypass registers and trackers.
+     - ``+test=back_to_back``, checked slice by slice
+   * - DR-6
+     - A node planar on all three axes with one child has six planar bins. Written back only after coding, its entries reach the next node's read 7 cycles after its own read, beyond the 5-cycle turnaround.
+     - serious
+     - Entries and tracker updates are formed from the occupancy byte and eligibility, ahead of coding.
+     - the bench's turnaround assertion in every run, and the throughput figure on all-planar single-child nodes
+   * - DR-7
+     - A bridge write whose request has crossed is performed after a reset of ``hclk`` alone has cleared the held address and data, so 0 is written to lane register 0.
+     - serious
+     - The held address, lane select and data registers have no reset. Only the request and acknowledge flags are reset.
+     - ``+test=ahb_reset``, with ``hresetn`` at several phases of a bridge write and the parameters read back
+   * - DR-8
+     - A core reset after a request has crossed clears the acknowledge, and the core side then repeats a write that was answered with ERROR.
+     - serious
+     - Each flag is reset by its own domain's reset and by the other domain's reset through a synchronizer.
+     - ``+test=core_reset``, with an access in the first cycle after the reset ends
+   * - DR-9
+     - ``node_ready`` and ``code_valid`` come from registers, so at the edge where a synchronous reset takes effect a node is accepted and a word delivered, and both are lost.
+     - serious
+     - Both are forced low by the asynchronously asserted core reset. The AHB-Lite side is as fixed in DR-26.
+     - ``+test=core_reset`` and ``+test=ahb_reset``, each in mid-traffic with an access in the first cycle after the reset
+   * - DR-10
+     - ``scan_en`` was held by case analysis in every mode, so its paths to scan flops, clock gates, SRAM wrappers and multiplexer selects were never timed, and the lane's views had no arc on it.
+     - serious
+     - ``scan_en`` is free in capture with a 2 ns input delay, and the lane's views are written from its capture constraints too.
+     - sign-off timing in capture at both levels
+   * - DR-11
+     - A lockup latch transparent while the launching clock is low is closed at 5000 ps for group 2, so the segment takes the previous bit and those 8 chains are one stage longer than defined.
+     - serious
+     - Every latch is transparent while ``scan_clk_0``, the capturing clock, is low.
+     - scan shift simulation through every chain against the chain definition
+   * - DR-12
+     - One source point per bump reads about 2.7% drop at the top at about 2 W/mm2, over the top's share.
+     - serious
+     - Each bump is modelled by points on every M9 strap of its net under the pad, and the 2.4% is shared as 2.0% at the top and 0.4% in the lane.
+     - sign-off IR drop at both levels, and the project's IR script at 1.25 times both workloads
+   * - DR-13
+     - With two lanes, group 2 would hold only top segments, about 31 flops against about 394.
+     - serious
+     - With two lanes each lane gets a second clock pin on ``scan_clk_2`` and 12 chains, four of them in group 2. The design is built with three lanes, where the case does not arise.
+     - the chain-length script, if two lanes are built
+   * - DR-14
+     - The scan flop's SI arcs have no condition, so a 2 ns input delay on the scan inputs fails in func at 1176 ps.
+     - minor
+     - The scan inputs are held at 0 in func by case analysis, and the 2 ns budget applies in shift and capture.
+     - sign-off timing in func
+   * - DR-15
+     - From a corner clock pin the lane tree reaches its far register after about 180 ps before real slews, which leaves too little of the 350 ps.
+     - minor
+     - The lane clock pin is at the middle of its south edge, clock cells are LVT, and the budget is 120 ps at the top and 210 ps in the lane.
+     - the insertion and skew script
+   * - DR-16
+     - The lane's and the top's port budgets differed by the lane's insertion delay, depending on where each was measured.
+     - minor
+     - Every budget counts from the mean clock arrival at its level's registers, and flat timing checks the sum.
+     - the flat timing script
+   * - DR-17
+     - All top segments shift on ``scan_clk_0``, so group 0 carries about a quarter more flops than the others.
+     - minor
+     - None, because no limit is broken and the stagger still spreads the edges.
+     - the shift-workload IR and power run, reported by group
+   * - DR-18
+     - A register behind a clock gate that is closed during reset never sees an edge and misses its reset.
+     - minor
+     - The gate wrapper opens the gate while its domain is in reset.
+     - the four-state Icarus run
+   * - DR-19
+     - At 50% duty some shift clock is always high, so changing ``scan_en`` while they run cuts a pulse in a clock multiplexer.
+     - minor
+     - Every clock is stopped low while ``scan_en`` changes (Helmond-OCE integration, Test).
+     - the scan shift simulation, which follows that protocol
+   * - DR-20
+     - The kit's SRAM models OR a write into the array, and the context store's model has single-port pins that match neither its LEF nor its Liberty.
+     - minor
+     - The project's own models replace them and state what a read and a write of one word at one edge return.
+     - every bench run on RTL and on the netlists
+   * - DR-21
+     - The node word did not carry a direct-coded point's position below the node's depth, and nothing kept the source from sending the node's descendants.
+     - minor
+     - The word carries the point's full-resolution position, and the builder sends no descendant of a direct-coded node. Eligibility is as fixed in DR-25.
+     - ``+test=direct_shallow``
+   * - DR-22
+     - The bin count contradicted itself, and a rule packing both outcomes of a bin into one word was not needed by an encoder and could not always be kept.
+     - minor
+     - Every node has at least five bins, and the packing rule is dropped.
+     - the model's assertion of the minimum over every test case
+   * - DR-23
+     - The 256-cycle sweep makes 980 bins per 1000 cycles unreachable on short slices.
+     - minor
+     - The workload codes slices of at least 2,500 nodes a lane, the figure runs from a slice's first bin to its last, and the sweep and flush are reported apart.
+     - ``+test=workload``, its ``FIGURE`` line
+   * - DR-24
+     - Contexts of direct-coded nodes used position bits below the node's depth, which a decoder does not have yet. A node of side 8 at x = 64 with its point at x = 69 formed its laser, buffer address and plane compare from 69.
+     - serious
+     - Every context is formed from the origin masked to the node's depth, and the position bins are equiprobable.
+     - the reference decoder's round trip over every test case, and ``+test=direct_shallow``
+   * - DR-25
+     - The node word could not tell an isolated point from several points in one child, and the lane had no source for the direct flag and point count. An eligibility rule based on occupancy could not be repeated by a decoder.
+     - serious
+     - The word carries ``direct`` and ``dup`` bits. Eligibility (depth at least ``DMIN`` and ``only_child``, both known to a decoder) decides only whether the flag is coded.
+     - the model's round trip, and ``+test=direct_shallow``
+   * - DR-26
+     - When another slave drives ``hready``, the first access after ``hresetn`` is lost. The slave's registers were still held by the release synchronizer, a low ``hreadyout`` cannot extend the address phase of a transfer not yet selected, and AHB-Lite requires ``hreadyout`` high in reset.
+     - serious
+     - The address-phase capture and pending flag are reset by ``hresetn`` directly, which AHB-Lite releases synchronously, and ``hreadyout`` is high in reset.
+     - ``+test=ahb_reset``, with ``hresetn`` alone, an access in the first cycle after it and an independent ``hready``
+   * - DR-27
+     - Nodes of a new slice prefetched before the lane goes idle keep laser indices from the old table after a reload.
+     - serious
+     - A new slice's first word waits undecoded until the previous slice has drained, the enable is set and the sweep is done.
+     - ``+test=disable_reload``, reloading the table with the next slice's word waiting

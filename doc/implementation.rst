@@ -1,0 +1,493 @@
+==========================
+Helmond-OCE implementation
+==========================
+
+Helmond-OCE is built at two levels.
+The lane partition ``oce_lane`` is hardened once and placed three times (``LANES`` = 3), stacked from south to north, all at orientation R0.
+The top level ``helmond_oce`` holds the shared logic (AHB-Lite slave, register file, clock-domain bridge, the top end of each lane's ``cfg_*`` and ``sts_*`` bus, reset synchronizers and the top scan segments), the port buffers, the test clock multiplexers and clock trunks, the scan lockup latches and the top power grid.
+The coding rules and the memories are given in the Helmond-OCE specification, and the ports and registers in the Helmond-OCE interface.
+
+The sizes below are planned figures.
+At RTL freeze the outline is set from the measured areas of both levels and joins the limits, and these figures stand until then.
+
+Partitions
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+     - clocks seen
+   * - ``oce_lane``
+     - 3
+     - node input, prefetch, angular, planar, direct, bin sequencer, coder, packer, lane registers, three ``fakeram7_256x32`` and one ``fakeregfile_128x64``
+     - one clock pin (``core_clk`` in func and capture, the lane's shift clock in shift)
+   * - ``helmond_oce``
+     - 1
+     - shared logic, port buffers, clock multiplexers and trunks, lockup latches, top grid
+     - ``core_clk``, ``hclk``, ``scan_clk_0``, ``scan_clk_1``, ``scan_clk_2``
+
+The lane has one clock pin and one synchronous reset pin, and every clock-domain crossing lies in the top.
+Its func mode therefore times ``core_clk`` alone.
+The lane has the same three modes as the top, and its timing views are written from its capture constraints as well, so that the top can time ``scan_en`` into it.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - capture
+     - setup uncertainty
+   * - ``core_clk``
+     - 1176 ps (850 MHz)
+     - stopped
+     - 10 ns
+     - 35 ps in func, 300 ps in capture
+   * - ``hclk``
+     - 2500 ps, asynchronous to ``core_clk``
+     - stopped
+     - stopped
+     - 75 ps
+   * - ``scan_clk_0``, ``scan_clk_1``, ``scan_clk_2``
+     - stopped
+     - 5 ns, rising at 0, 1667 and 3333 ps
+     - stopped
+     - 150 ps
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 10 ps on every clock.
+The shift clocks are staggered by a third of their period by the chip's test controller, to limit the tester's supply current.
+
+.. list-table:: Case analysis
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``scan_in``
+   * - func
+     - 0
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+     - 2 ns input delay against the shift clock of its group
+   * - capture
+     - 1
+     - free, 2 ns input delay against ``core_clk``
+     - 2 ns input delay against ``core_clk``
+
+``scan_en`` is left free in capture, where its paths to the scan flops, the clock gates, the SRAM wrappers and the multiplexer selects are timed (Helmond-OCE design review, DR-10).
+The scan inputs are held at 0 in func by the chip's test controller, and the func mode states this by case analysis, because the scan flops' SI arcs have no condition and a 2 ns input delay cannot be met at 1176 ps (DR-14).
+In shift and capture each port is timed against the clock that its registers take in that mode.
+
+Every lane clock pin is driven by its own test clock multiplexer at the southwest corner.
+The shared ``core_clk`` registers hang on the output of lane 0's multiplexer, and the ``hclk`` registers have a multiplexer of their own.
+
+.. list-table:: Clock multiplexers
+   :header-rows: 1
+
+   * - output
+     - func
+     - shift
+     - capture
+   * - lane ``K`` clock pin
+     - ``core_clk``
+     - ``scan_clk_K``
+     - ``core_clk``
+   * - shared ``core_clk`` registers
+     - ``core_clk``
+     - ``scan_clk_0``
+     - ``core_clk``
+   * - shared ``hclk`` registers
+     - ``hclk``
+     - ``scan_clk_0``
+     - ``core_clk``
+
+A multiplexer selects the shift clock when ``test_mode`` and ``scan_en`` are both 1.
+The shift clocks are not defined in capture, so the multiplexers pass only ``core_clk`` there.
+
+Clock gates are instantiated in the RTL through a wrapper around the ASAP7 ICG.
+Its test enable is ``scan_en``, which opens every gate in shift.
+The wrapper also opens the gate while its domain is in reset, so that the registers behind it take their reset values (DR-18).
+
+Paths between ``core_clk`` and ``hclk`` pass only through the bridge's two-flop synchronizers and its held registers.
+They are bounded by a maximum delay of one ``core_clk`` period with clock latency ignored, and have no hold check.
+
+Resets
+======
+
+``core_rst_n`` and ``hresetn`` are both active low and asserted asynchronously.
+The registers themselves take a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+
+``core_rst_n`` is released through a two-flop synchronizer in the ``core_clk`` domain, placed at the southwest corner, and reaches each lane on its ``core_rst_n`` pin.
+The ``core_rst_n`` port itself also forces ``node_ready`` and ``code_valid`` low at the top.
+They fall without a clock edge, and no word moves at the edge where the registers take their reset values.
+
+``hresetn`` is released by the system synchronously to ``hclk``, and the AHB-Lite slave uses it directly.
+Its address-phase capture and pending flag are reset by the port itself, and ``hreadyout`` is forced high while ``hresetn`` is asserted, so an access in the first cycle after the release is captured whatever drives ``hready``.
+
+The bridge's held address, lane select, write data and read data registers have no reset.
+Its request and acknowledge flags are each reset by their own domain's reset and, through a synchronizer, by the other domain's reset.
+A transfer in flight therefore either completes with its own address and data or is dropped.
+
+In test mode each reset synchronizer is bypassed by its reset port, and the reset synchronizers are the only registers outside the scan chains.
+
+Scan
+====
+
+The design has 24 chains, 8 for each shift group, and group ``K`` is lane ``K``.
+Chain ``C`` (``C`` = 8K + c) enters at ``scan_in[C]``, runs through lane ``K``'s chain ``c`` (lane pins ``scan_in[c]`` and ``scan_out[c]``) and then through one top segment of shared registers, and leaves at ``scan_out[C]``.
+The top segments shift on ``scan_clk_0``, and the 16 chains of groups 1 and 2 pass a lockup latch where they enter their segment.
+Scan outputs are gated by ``test_mode``, and the SRAM wrappers hold chip enable and write enable low while ``scan_en`` is 1.
+
+Each lockup latch is a ``DLLx1``, transparent while ``scan_clk_0`` (the capturing clock) is low (DR-11).
+It opens at 2500 ps, passes the bit that its lane launched at 1667 or 3333 ps, closes at the capture edge at 5000 ps and holds the bit through it.
+No latch adds a shift stage.
+The margins below are before cell delays and uncertainty.
+
+.. list-table:: Lockup latch timing, one shift period
+   :header-rows: 1
+
+   * - group
+     - launch
+     - latch open
+     - capture and latch close
+     - launch to close
+     - close to next launch
+   * - 1
+     - 1667 ps
+     - 2500 to 5000 ps
+     - 5000 ps
+     - 3333 ps
+     - 1667 ps
+   * - 2
+     - 3333 ps
+     - 2500 to 5000 ps
+     - 5000 ps
+     - 1667 ps
+     - 3333 ps
+
+A latch transparent while the launching clock is low would fail on group 2.
+``scan_clk_2`` is high from 3333 to 5833 ps, so that latch would be closed at 5000 ps and the segment's first flop would take the previous bit.
+
+The chain definition counts flops only.
+The ASAP7 scan flop has only a QN output and every stage inverts, which the chain definition states for each chain.
+
+At the planned size a lane holds about 2,900 flops and the shared logic about 740.
+Each lane's flops are split into 8 chains of about 363 and the shared registers into 24 segments of about 31, and every chain holds about 394 flops.
+Lane chains differ by at most one flop, and so do segments, which keeps the chain lengths well within 5% of each other.
+Group 0 shifts its lane and every segment, 2,900 + 740 = 3,640 flops against 2,900 for the other groups, or about a quarter more.
+This breaks no limit, and the stagger still spreads the edges (DR-17).
+
+Floorplan
+=========
+
+Outline
+-------
+
+The first estimate is about 9,000 um2 of standard cells over both levels and about 4,000 um2 of SRAM.
+The SRAM area of one lane is
+
+   3 x 8.36 x 42.0 + 8.36 x 33.6 = 1,053.4 + 280.9 = 1,334.3 um2,
+
+and the three lanes hold 4,002.8 um2.
+At 53% utilization (standard cells of both levels and the 12 SRAMs over the core), the core is (9,000 + 4,003) / 0.53 = 24,534 um2.
+A 1.4:1 rectangle of that area, taller than wide, is sqrt(24,534 / 1.4) = 132.4 um wide and 185.3 um tall.
+The core is rounded up to 133 x 186 um (24,738 um2, 52.6%).
+The die adds a margin of 1.08 um (four rows) on every side, which gives 135.16 x 188.16 um.
+
+The outline is taller than wide because of the planar buffers.
+In a 186 x 133 um core the three lanes would share 133 - 12 - 2 x 4 = 113 um of height, or 37.7 um each, which is less than the 42 um height of a ``fakeram7_256x32``.
+
+Strips
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+     - position
+     - contents
+   * - shared strip
+     - 133 x 12 um
+     - south edge
+     - shared logic, test clock multiplexers, reset synchronizers, lockup latches, south port buffers
+   * - lane 0
+     - 127 x 54 um
+     - on the shared strip
+     - ``oce_lane``
+   * - channel
+     - 127 x 4 um
+     - south of lane 1
+     - clock trunk of lane 1, its ``cfg_*``, ``sts_*`` and scan buses
+   * - lane 1
+     - 127 x 54 um
+     - on the channel
+     - ``oce_lane``
+   * - channel
+     - 127 x 4 um
+     - south of lane 2
+     - clock trunk of lane 2, its ``cfg_*``, ``sts_*`` and scan buses
+   * - lane 2
+     - 127 x 54 um
+     - on the channel
+     - ``oce_lane``
+   * - port-buffer columns
+     - 3 x 186 um each
+     - west and east edges
+     - buffers of the node and code ports
+
+The lanes are 133 - 2 x 3 = 127 um wide.
+The stack is 12 + 3 x 54 + 2 x 4 = 182 um tall and leaves 4 um free along the north edge.
+A lane strip is 6,858 um2 and holds about 2,820 um2 of cells (its part of the 9,000 um2 by planned cell count) and its 1,334 um2 of SRAM, which is 61%.
+The 4,164 um2 of the core outside the lanes holds about 530 um2 of shared logic and the port buffers, multiplexers, latches and trunk repeaters, and the core as a whole comes to 53%.
+A lane is 54 um (200 rows) tall, which leaves 12 um of rows above the SRAMs along the whole lane.
+
+The node stream enters every lane from the west and the code stream leaves at the east.
+The top routes the ``cfg_*``, ``sts_*`` and scan buses of lanes 1 and 2 north over the lanes on M7 and drops them into the channel south of their lane.
+
+Lane floorplan
+--------------
+
+The units run west to east in the lane's data-flow order (Helmond-OCE specification, Units and pipeline).
+The three planar buffers sit together along the lane's south edge under the planar unit, and the context store sits along the same edge under the coder.
+Each SRAM is flush with the south edge at orientation R0 (pins on its west edge) or MY (pins on its east edge), whichever makes its pin edge face its unit.
+A channel of at least 5 um runs beside every pin edge for the hold buffers, because every SRAM input needs 50 ps of hold at each corner, which takes about five buffers.
+The four SRAMs and their channels take 4 x 8.36 + 4 x 5 = 53.4 um of the 127 um south edge.
+The middle of the south edge is kept free of SRAMs for the clock pin, with the planar buffers west of it and the context store east of it.
+
+.. list-table:: Lane pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - west (54 um)
+     - ``node_valid``, ``node_ready``, ``node_data[63:0]``
+     - 66
+   * - east (54 um)
+     - ``code_valid``, ``code_ready``, ``code_data[31:0]``, ``code_last``, ``code_bytes[1:0]``
+     - 37
+   * - south (127 um)
+     - ``core_clk`` at the middle, ``core_rst_n``, ``cfg_*``, ``sts_*``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 95
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - west (186 um)
+     - ``node_valid``, ``node_ready``, ``node_data``, each lane's group beside its lane
+     - 198
+   * - east (186 um)
+     - ``code_valid``, ``code_ready``, ``code_data``, ``code_last``, ``code_bytes``, each lane's group beside its lane
+     - 111
+   * - south, west end
+     - ``core_clk``, ``hclk``, ``scan_clk_0``, ``scan_clk_1``, ``scan_clk_2``, ``core_rst_n``, ``hresetn``
+     - 7
+   * - south
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``, ``hrdata``, ``hreadyout``, ``hresp``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 140
+
+No other top port is planned, and a new one needs a name that a port budget covers.
+
+Layers and power grid
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - top
+     - lane
+   * - M1, M2
+     - rails in the top's own rows
+     - rails
+   * - M2 to M6
+     - signals
+     - signals
+   * - M5, M6
+     - straps in the top's own rows
+     - straps, the M6 straps being the lane's power pins
+   * - M7
+     - signals, and straps over the whole core
+     -
+   * - M8, M9
+     - power meshes
+     -
+
+Signals stop at M6 inside a lane, so the top can route over the lanes on M7.
+Bumps stand at a 50 um pitch over the block on M9, with VDD and VSS alternating along rows and columns.
+Each bump is modelled by source points on every M9 strap of its net under the bump pad (DR-12).
+One point a bump reads about twice the drop.
+Until the chip fixes the bump grid against the block, the grid is taken centred on the core, which puts 3 x 4 bumps (6 a rail) at x = 16.5, 66.5 and 116.5 um and y = 18, 68, 118 and 168 um in core coordinates.
+
+IR drop
+-------
+
+The limit is 3% static drop per rail at 1.25 times the larger of two workloads.
+Static drop scales with the load, which makes this 3 / 1.25 = 2.4% at the workload itself, shared out between the levels because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - at the workload
+     - at 1.25 times the workload
+     - measured from
+   * - ``helmond_oce``
+     - 2.0%
+     - 2.5%
+     - bumps to the lanes' M6 pins and the top's cells
+   * - ``oce_lane``
+     - 0.4%
+     - 0.5%
+     - the lane's M6 pins to its cells
+   * - sum
+     - 2.4%
+     - 3.0%
+     -
+
+The two workloads are the functional peak (the sustained workload bench run with all lanes coding) and shift (pseudo-random patterns on all groups, with every clock gate forced open by ``scan_en``).
+
+.. list-table:: SRAM power for IR analysis
+   :header-rows: 1
+
+   * - macro
+     - func
+     - shift
+   * - ``fakeregfile_128x64``
+     - 4 mW
+     - 0.1 mW
+   * - ``fakeram7_256x32``
+     - 2.5 mW
+     - 0.1 mW
+   * - one lane
+     - 11.5 mW
+     - 0.4 mW
+   * - block
+     - 34.5 mW
+     - 1.2 mW
+
+The first estimate for the top is about 1.6% at 2 W/mm2, scaled from an ASAP7 grid with 50 um bumps and sources on the straps under each pad.
+Note that the SRAMs alone give 34.5 mW, or 1.4 W/mm2 over the 0.0247 mm2 core, and this estimate is weak until the workload's power is measured.
+
+Clock tree
+==========
+
+The ``core_clk`` tree starts at the southwest corner and reaches each lane's clock pin at the middle of its south edge.
+With the pins at x = 66.5 um and y = 12, 70 and 128 um in core coordinates, the trunks are 78.5, 136.5 and 194.5 um long, and the nearer lanes take a balancing delay.
+Inside a lane the farthest register is 63.5 + 54 = 117.5 um from the mid-south pin, against 181 um from a corner pin (DR-15).
+
+.. list-table:: Clock budget at SS
+   :header-rows: 1
+
+   * - item
+     - insertion
+     - skew
+   * - top, from ``core_clk`` to each lane's pin (multiplexer, trunk, balancing delay)
+     - 120 ps
+     - 30 ps between the lanes' pins
+   * - lane, from its pin to its registers
+     - 210 ps
+     - 40 ps
+   * - margin
+     - 20 ps
+     - 10 ps
+   * - limit
+     - 350 ps
+     - 80 ps
+
+The shared registers are balanced to the mean arrival at the lanes' registers.
+Clock buffers and clock gates are LVT.
+The SRAMs' clock pins are balanced with the registers around them rather than put on a tree of their own.
+
+Each shift clock reaches its lane through that lane's multiplexer and trunk, and ``scan_clk_0`` also clocks the shared registers in shift.
+Each shift clock's skew is held within 80 ps.
+
+Port budgets
+============
+
+Every budget counts from the mean clock arrival at the registers of the level where it is set (DR-16).
+The top sees a lane through the lane's timing model, and flat timing of the top with the three lanes checks the sum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top port
+     - lane pin
+     - clock (func)
+   * - ``node_valid``, ``node_data``, ``code_ready``
+     - 500 ps input delay
+     - 560 ps input delay
+     - ``core_clk``
+   * - ``node_ready``, ``code_valid``, ``code_data``, ``code_last``, ``code_bytes``
+     - 470 ps output delay
+     - 530 ps output delay
+     - ``core_clk``
+   * - ``cfg_*`` (lane inputs)
+     -
+     - 700 ps input delay, registered at both ends
+     - ``core_clk``
+   * - ``sts_*`` (lane outputs)
+     -
+     - 700 ps output delay, registered at both ends
+     - ``core_clk``
+   * - AHB-Lite
+     - 1250 ps each way
+     -
+     - ``hclk``
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (no lane pin)
+     - 2 ns each way in shift and capture
+     - 2 ns each way in shift and capture
+     - held in func
+
+The top's share of a node or code path is 560 - 500 = 530 - 470 = 60 ps, for the port buffer and the wire to the lane's pin.
+The lane keeps 1176 - 560 = 616 ps from its west pins to its registers and 1176 - 530 = 646 ps from its registers to its east pins, less uncertainty and OCV.
+
+Cell budget
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lane
+     - top
+   * - cells, planned
+     - 16,000
+     - 3,000
+   * - cells, ceiling
+     - 32,000
+     - 6,000
+   * - hold buffers, over all modes
+     - under 8% of cell area
+     - under 8% of cell area
+   * - SLVT cells
+     - at most 32%
+     - at most 32%
+
+At the planned size the block has 3 x 16,000 + 3,000 = 51,000 cells.
+
+SRAM timing
+===========
+
+The kit gives both SRAMs a typical view only, with a clock-to-output of 218 ps and 50 ps of setup and hold on every input.
+Sign-off derates an instance that has only a typical view by 10%, which gives 240 ps.
+The design is planned at 330 ps (1.5 times the typical figure), because there is no slow view.
+An SRAM read path at SS then leaves 1176 - 35 - 330 = 811 ps, before OCV, for the logic after the macro and the capturing register.
+This is why the coder reads the context store two cycles ahead into a register (DR-2).
+Every timing figure that rests on the SRAMs is an estimate.
+
+Measured results are kept in the run table under ``runs/``, and the README compares them with these budgets.

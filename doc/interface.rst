@@ -1,0 +1,374 @@
+=====================
+Helmond-OCE interface
+=====================
+
+This document gives what is seen at the ports and registers of ``helmond_oce`` and of its lane partition ``oce_lane``.
+The coding of a slice is defined in the Helmond-OCE specification.
+
+Top-level ports
+===============
+
+``LANES`` is 3.
+Lane ``K`` owns bit ``K`` of each one-bit group and the ``K``-th field of each bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``node_valid``
+     - in
+     - LANES
+     - core_clk
+     - west
+     - node word valid
+   * - ``node_ready``
+     - out
+     - LANES
+     - core_clk
+     - west
+     - lane accepts the node word
+   * - ``node_data``
+     - in
+     - 64 x LANES
+     - core_clk
+     - west
+     - node word
+   * - ``code_valid``
+     - out
+     - LANES
+     - core_clk
+     - east
+     - output word valid
+   * - ``code_ready``
+     - in
+     - LANES
+     - core_clk
+     - east
+     - consumer accepts the output word
+   * - ``code_data``
+     - out
+     - 32 x LANES
+     - core_clk
+     - east
+     - output word, first byte in bits 7 to 0
+   * - ``code_last``
+     - out
+     - LANES
+     - core_clk
+     - east
+     - last word of a slice
+   * - ``code_bytes``
+     - out
+     - 2 x LANES
+     - core_clk
+     - east
+     - valid bytes less one, in the last word of a slice (3 in every other word)
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - lane clock, 850 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - lane reset, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - AHB-Lite clock, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - south
+     - AHB-Lite reset, active low, asserted asynchronously and released synchronously to ``hclk``
+   * - ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - hclk
+     - south
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - hclk
+     - south
+     - AHB-Lite slave outputs
+   * - ``scan_clk_0``, ``scan_clk_1``, ``scan_clk_2``
+     - in
+     - 1 each
+     -
+     - south
+     - shift clocks of groups 0, 1 and 2
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in scan shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clocks, ``core_clk`` in capture
+     - south
+     - 1 in scan shift
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, out
+     - 24 each
+     - shift clocks
+     - south
+     - scan chains, chain ``C`` in group ``C / 8``
+
+Every port is synchronous to the clock given, and the handshakes are ordinary valid/ready: a word moves at an edge of ``core_clk`` where both are 1, and a valid word is held unchanged until it moves.
+``scan_in`` is held at 0 and ``test_mode`` and ``scan_en`` at 0 in functional operation.
+
+Node word
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 7:0
+     - ``occupancy``
+     - occupied children; for a direct-coded node, the child that holds the point
+   * - 21:8
+     - ``x``
+     - origin along x; for a direct-coded node, the point's x
+   * - 35:22
+     - ``y``
+     - as ``x``, along y
+   * - 49:36
+     - ``z``
+     - as ``x``, along z
+   * - 53:50
+     - ``depth``
+     - 0 to 13
+   * - 54
+     - ``direct``
+     - the node is direct-coded: all its points share the position in ``x``, ``y``, ``z``
+   * - 55
+     - ``dup``
+     - two points share that position (direct-coded node only)
+   * - 56
+     - ``only_child``
+     - the node's parent has one occupied child
+   * - 57
+     - ``last``
+     - last node of the slice
+   * - 63:58
+     -
+     - 0, ignored
+
+The nodes of a slice arrive in breadth-first order, and ``depth`` never falls within a slice.
+A slice holds at most 2**17 nodes.
+
+Output stream
+=============
+
+The lane packs the coded bytes of a slice into words, first byte in bits 7 to 0.
+Every word but the last of a slice has ``code_bytes`` 3 and ``code_last`` 0.
+The last word has ``code_last`` 1 and ``code_bytes`` one less than its valid bytes, and its other bytes are 0.
+A slice always gives at least one word.
+
+Register map
+============
+
+Only word transfers (``hsize`` 2) at word-aligned addresses are supported.
+Every other transfer, an address not listed, a write to a read-only register, a lane at or above ``LANES``, and the writes marked idle-only while the lane is not idle get an ERROR response and change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+   * - 0x0000 + 0x400 * K
+     - lane ``K`` registers, offsets below
+   * - 0x1000
+     - ``ID``, read-only, 0x0CE0_0100
+   * - 0x1004
+     - ``LANES``, read-only, number of lanes
+
+.. list-table:: Lane registers
+   :header-rows: 1
+
+   * - offset
+     - register
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CTRL``
+     - read-write, any time
+     - 0
+     - bit 0 ``enable``
+   * - 0x004
+     - ``STATUS``
+     - read-only
+     - 0x1
+     - bit 0 ``idle``, bit 1 ``sweep``, bit 2 ``run`` (accepting nodes), bit 3 ``drain``
+   * - 0x008
+     - ``ORIGIN_XY``
+     - read-write, idle only
+     - 0
+     - bits 13:0 ``X0``, bits 29:16 ``Y0``
+   * - 0x00C
+     - ``ORIGIN_Z``
+     - read-write, idle only
+     - 0
+     - bits 13:0 ``Z0``
+   * - 0x010
+     - ``PARAMS``
+     - read-write, idle only
+     - 0x00C0_0F00
+     - bits 6:0 ``NL`` (values above 64 read as written and act as 64), bits 11:8 ``DMIN``, bits 23:16 ``PTH``
+   * - 0x020
+     - ``NODES``
+     - read-only
+     - 0
+     - nodes accepted, modulo 2**32
+   * - 0x024
+     - ``BINS``
+     - read-only
+     - 0
+     - bins coded, modulo 2**32
+   * - 0x028
+     - ``WORDS``
+     - read-only
+     - 0
+     - output words delivered, modulo 2**32
+   * - 0x02C
+     - ``SLICES``
+     - read-only
+     - 0
+     - slices whose last word has been delivered, modulo 2**32
+   * - 0x100 + 4 * i
+     - ``LASER[i]``, i from 0 to 63
+     - read-write, idle only
+     - 0
+     - bits 15:0 ``T[i]``, signed
+
+Unused register bits read as 0 and are ignored on write.
+A lane is idle when its enable is 0 and it has no slice in flight.
+
+AHB-Lite transfers
+==================
+
+A transfer to a lane register is carried to the lane's ``core_clk`` domain and back, so its data phase has wait states.
+A transfer to ``ID`` or ``LANES`` completes with one wait state.
+IDLE and BUSY transfers get a zero-wait OKAY.
+An ERROR response takes two cycles, as AHB-Lite requires.
+``hreadyout`` is 1 while ``hresetn`` is asserted.
+
+The slave captures an address phase whenever ``hsel``, ``hready`` and a NONSEQ or SEQ transfer meet at an ``hclk`` edge, including the first edge after ``hresetn`` rises, whatever drives ``hready``.
+
+Lane partition ports
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``node_valid``, ``node_ready``, ``node_data``
+     - in, out, in
+     - 1, 1, 64
+     - west
+     - node stream
+   * - ``code_valid``, ``code_ready``, ``code_data``, ``code_last``, ``code_bytes``
+     - out, in, out, out, out
+     - 1, 1, 32, 1, 2
+     - east
+     - output stream
+   * - ``core_clk``
+     - in
+     - 1
+     - south, middle
+     - lane clock (in scan shift, the lane's shift clock)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[7:0]``, ``cfg_wdata[31:0]``
+     - in
+     -
+     - south
+     - register request, ``cfg_addr`` is the word offset
+   * - ``sts_valid``, ``sts_error``, ``sts_rdata[31:0]``
+     - out
+     -
+     - south
+     - register response
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     -
+     - south
+     - scan enable and the lane's 8 chains
+
+``cfg_valid`` is a one-cycle request, and the next request comes only after the response.
+The lane answers with a one-cycle ``sts_valid`` within 4 cycles, with ``sts_error`` set where the register map calls for ERROR.
+Every ``cfg_*`` and ``sts_*`` signal is registered at both ends.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write to ``LASER``, ``ORIGIN_*`` or ``PARAMS`` while the lane is not idle
+     - ERROR, nothing written
+   * - ``CTRL.enable`` cleared while a slice is in flight
+     - the slice completes and its last word leaves, then ``STATUS.idle`` is set
+   * - ``CTRL.enable`` set while the lane drains a slice
+     - the lane sweeps and starts the next slice without becoming idle
+   * - next slice's first word present while the previous slice drains
+     - the word waits, undecoded, until the sweep that starts its slice; laser table and parameters written while the lane is idle apply to the whole slice
+   * - read of a counter in the cycle that it changes
+     - either value, the order is free
+   * - read and write of one planar-buffer or context-store word at one edge
+     - the macro returns the old word; the lane's bypass registers give the new one to every reader that needs it
+   * - ``hresetn`` asserted while a lane transfer is in flight
+     - the transfer either completes in the lane with its own address and data or is dropped; no other transfer follows; the master sees no response
+   * - ``core_rst_n`` asserted while a lane transfer is in flight
+     - ERROR, and the lane's registers take their reset values
+   * - any lane transfer while ``core_rst_n`` is asserted or its release has not reached the bridge
+     - ERROR, nothing written
+
+Resets
+======
+
+``core_rst_n`` and ``hresetn`` are independent.
+Each is asserted asynchronously.
+``core_rst_n`` is released through a two-flop synchronizer in the ``core_clk`` domain.
+``hresetn`` is released by the system synchronously to ``hclk``, and the AHB-Lite slave uses it directly.
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``core_rst_n``
+     - ``node_ready`` and ``code_valid`` fall at once, without a clock edge, and stay 0 until the lanes' registers have left reset. Every lane register, counter, laser table and slice in flight is cleared, and every lane is idle with ``enable`` 0. Lane transfers get ERROR until the release has reached the bridge. ``ID`` and ``LANES`` still answer.
+   * - ``hresetn``
+     - ``hreadyout`` is 1 and ``hresp`` 0 during reset. The slave and the hclk side of the bridge return to idle. Lanes keep coding, and their registers, tables and enables are kept.
+
+In scan shift and capture (``test_mode`` 1) the synchronizer is bypassed and ``core_rst_n`` drives the lanes' reset directly.

@@ -1,0 +1,309 @@
+=========================
+Helmond-OCE specification
+=========================
+
+Helmond-OCE is the octree geometry encoder of the lidar compression chip.
+Each of its lanes takes the nodes of one octree slice in breadth-first order and returns the slice as an arithmetic-coded byte stream.
+The block holds ``LANES`` identical lanes (3 in this implementation) and a shared part with a 32-bit AHB-Lite slave on its own clock, which loads each lane's parameters and laser table and reads its status.
+The target is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+Ports, the node word, the output stream and the register map are given in the Helmond-OCE interface document.
+Partitions, floorplan, clocks, power grid and budgets are given in the Helmond-OCE implementation document.
+
+Coding
+======
+
+The coding rules below are normative.
+The Python reference model implements them, and the testbench checks every output word of the RTL against the words that the model writes for each test case.
+
+Geometry
+--------
+
+Coordinates are 14-bit unsigned integers.
+A node at depth ``d`` (0 to 13) is a cube of side ``S = 2**(14-d)``, and its children have side ``S/2``.
+The node word gives ``x``, ``y`` and ``z`` at full resolution.
+The node's origin is that position with the ``14-d`` low bits cleared, and its centre is the origin plus ``H = S/2``.
+Only a direct-coded node carries bits below its depth (the position of its point).
+Every context is formed from the origin, so it uses only what a decoder already knows when it decodes the bin.
+
+Children are numbered ``c = 4*xb + 2*yb + zb``, where ``xb``, ``yb`` and ``zb`` select the upper half of the node along each axis.
+Bit ``c`` of the occupancy byte is set when child ``c`` holds a point.
+The occupancy byte is never zero.
+
+A node is planar along axis ``a`` when all its occupied children lie in one half along ``a``.
+Its plane position along ``a`` is 1 when that half is the upper one.
+
+Per-slice state
+---------------
+
+Each lane keeps the following state for the slice that it codes.
+The slice-start sweep sets every item to the value given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - size
+     - start value
+   * - plane-probability tracker ``P[a]``, one per axis
+     - 8 bits
+     - 128
+   * - planar buffer ``B[a][i]``, one per axis, ``i`` from 0 to 511
+     - 16 bits: valid (bit 15), plane (bit 14), coordinate (bits 13 to 0)
+     - 0
+   * - probability ``Q[k]``, ``k`` from 0 to 511
+     - 16 bits, probability that the bin is 0, in units of 2**-16
+     - 32768
+   * - coder ``low``
+     - 33 bits
+     - 0
+   * - coder ``range``
+     - 32 bits
+     - 0xFFFFFFFF
+   * - packer pending byte ``cache``, its valid flag and the run count ``run``
+     - 8, 1 and 24 bits
+     - 0, 0 and 0
+
+Lane parameters
+---------------
+
+The parameters are registers of the lane (interface document, lane registers).
+They can change only while the lane is idle, so they are constant over a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - use
+   * - ``X0``, ``Y0``, ``Z0``
+     - sensor position, 14 bits each
+   * - ``NL``
+     - number of lasers in the table, 0 to 64
+   * - ``T[0..63]``
+     - laser elevations, signed 16 bits, tangent of the elevation times 4096, sorted ascending over the first ``NL`` entries
+   * - ``DMIN``
+     - least depth at which a node can be direct-coded, 4 bits
+   * - ``PTH``
+     - planar eligibility threshold, 8 bits
+
+Angular context
+---------------
+
+The angular context ``A`` of a node (0, 1 or 2) tells where the nearest laser above the node's centre crosses the node.
+It is computed from the centre ``(cx, cy, cz)``::
+
+    dx = cx - X0;  dy = cy - Y0;  dz = cz - Z0          # signed
+    r  = max(|dx|, |dy|) + (min(|dx|, |dy|) >> 1)         # 15 bits unsigned
+    key = dz * 4096                                      # signed
+    L = 0
+    for step in (32, 16, 8, 4, 2, 1):
+        p = L + step - 1
+        if p < NL and T[p] * r <= key:
+            L = L + step
+    if L >= NL:
+        A = 0
+    else:
+        gap = T[L] * r - key
+        if gap <= 0:
+            A = 0
+        elif gap < H * 2048:
+            A = 1
+        else:
+            A = 2
+
+``L`` is the laser index, the number of lasers at or below the centre (at most 63, because the search has six steps).
+``A`` is 1 when that laser passes within a quarter of the node's side above the centre.
+All products are exact signed integers (16 by 16 bits into 32).
+
+Direct coding
+-------------
+
+A node is eligible for direct coding when its depth is at least ``DMIN`` and its word's ``only_child`` bit is set (its parent has one occupied child).
+Both are known to a decoder before the node is decoded.
+An eligible node codes a direct flag, which is the word's ``direct`` bit.
+A node whose ``direct`` bit is set but which is not eligible is coded as an ordinary node, and its position bits below its depth are ignored.
+
+The octree builder sets ``direct`` only on an eligible node whose points all share one position, and it sends no descendant of a direct-coded node.
+A direct-coded node then codes its duplicate bin (the word's ``dup`` bit, set when two points share the position) and the position of the point below the node's depth, from the highest bit to the lowest, in the order ``x``, ``y``, ``z`` at each bit.
+These ``3*(14-d)`` position bins are equiprobable.
+A direct-coded node leaves the trackers and the planar buffers unchanged.
+
+Planar coding
+-------------
+
+Axis ``a`` of a node is eligible for planar coding when ``P[a] >= PTH``.
+The planar buffer index of a node for axis ``a`` is built from the node's other two coordinates in node units (``u = coordinate >> (14-d)``)::
+
+    axis x:  i = (uy mod 32) * 16 + (uz mod 16)
+    axis y:  i = (ux mod 32) * 16 + (uz mod 16)
+    axis z:  i = (ux mod 32) * 16 + (uy mod 16)
+
+Entry ``i`` is held in bits 15 to 0 of word ``i >> 1`` of the axis's buffer when ``i`` is even, and in bits 31 to 16 when it is odd.
+
+The plane context ``G[a]`` (0 to 4) of the node is 0 when the entry's valid bit is clear.
+Otherwise it is ``1 + 2*far + plane``, where ``plane`` is the entry's plane bit and ``far`` is set when the distance between the node's origin along ``a`` and the entry's coordinate is larger than ``S``.
+
+Every node that is not direct-coded updates the state for each axis, whether the axis is eligible or not::
+
+    t = 256 if planar along a else 0
+    P[a] = P[a] + ((t - P[a]) >> 4)                      # arithmetic shift, floor
+    if planar along a:
+        B[a][i] = valid 1, plane = plane position, coordinate = origin along a
+    else:
+        B[a][i] is unchanged
+
+Node bins
+---------
+
+The bins of a node are coded in this order.
+
+#. When the node is eligible for direct coding, the direct flag, context ``192 + d``.
+   When the flag is 1, the duplicate bin (context 208) and the position bins follow, and the node ends.
+#. For each axis ``a`` in the order x, y, z (``a`` = 0, 1, 2) that is eligible, the planar flag (1 when the node is planar along ``a``), context ``32 + 4*a + (P[a] >> 6)``.
+   When the flag is 1, the plane position follows, context ``64 + 32*a + 8*Aa + G[a]``, where ``Aa`` is ``A`` for the z axis and 0 for the others.
+#. The occupancy bits of the children ``c`` = 0 to 7 that are not excluded.
+   A child is excluded when some eligible axis has a planar flag of 1 and the child lies in the other half along that axis.
+   The last child that is not excluded is not coded when every earlier coded bit of the node was 0, because it must then be 1.
+   The context is ``n*8 + A*2 + zb``, where ``n`` is the number of 1 bits coded so far in this node, saturated at 3, and ``zb`` is bit 0 of ``c``.
+
+Contexts 0 to 208 are used.
+The rest of the 512 probabilities keep their start values.
+Every node has at least five bins, so the next node's reads of the trackers and planar buffers are never waited for at one bin per cycle.
+The model asserts this minimum on every test case.
+
+Arithmetic coder
+----------------
+
+Each bin is coded with a probability ``q`` of being 0.
+A bin with a context uses ``q = Q[k]`` and updates ``Q[k]``.
+An equiprobable bin uses ``q = 32768`` and updates nothing::
+
+    bound = ((range >> 16) * ((q >> 6) | 1)) << 6
+    if bin == 0:
+        range = bound
+        Q[k] = Q[k] + ((65536 - Q[k]) >> 4)
+    else:
+        low = low + bound
+        range = range - bound
+        Q[k] = Q[k] - (Q[k] >> 4)
+    while range < 2**24:
+        range = range << 8
+        shift()
+
+``bound`` lies strictly between 0 and ``range``, and ``range`` never falls below 2**14, so a bin renormalizes at most twice.
+
+``shift()`` passes the top byte of ``low`` to the packer, which resolves carries with the pending byte and a count of 0xFF bytes::
+
+    def shift():
+        if low < 0xFF000000 or low >= 2**32:
+            carry = low >> 32
+            if cache_valid:
+                emit((cache + carry) & 0xFF)
+            repeat run times:
+                emit((0xFF + carry) & 0xFF)
+            run = 0
+            cache = (low >> 24) & 0xFF
+            cache_valid = 1
+        else:
+            run = run + 1
+        low = (low & 0x00FFFFFF) << 8
+
+After the slice's last bin the coder calls ``shift()`` five times (the flush).
+The byte left in ``cache`` after the flush is not emitted.
+The emitted bytes are packed into 32-bit words, first byte in bits 7 to 0.
+The slice's last word carries ``code_last`` and its number of valid bytes less one in ``code_bytes``, and its unused bytes are 0.
+
+A slice of at most 2**17 nodes keeps ``run`` within its 24 bits, because each node has at most 44 bins and each bin shifts at most twice.
+
+Lane operation
+==============
+
+Slice control
+-------------
+
+A lane is enabled by its control register.
+An enabled lane that has no slice in flight first sweeps its state (256 cycles with ``node_ready`` low), then accepts nodes until it has accepted a word with ``last`` set.
+It then stops accepting, and waits until the slice's last word has left on ``code_*``.
+If the lane is still enabled it sweeps again and accepts the next slice.
+If the enable has been cleared it becomes idle, and the status register says so.
+Clearing the enable never cuts a slice short.
+
+The next slice's first word can wait at the input port, or in the input buffer, while the previous slice drains.
+It is not decoded until the sweep that follows, so a laser table loaded while the lane is idle applies to the whole of the next slice.
+
+Units and pipeline
+------------------
+
+The units run west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - node input
+     - ``oce_node_input``
+     - input skid buffer, slice control and sweep
+   * - prefetch
+     - ``oce_prefetch``
+     - origin, centre, buffer indices, direct eligibility
+   * - angular
+     - ``oce_angular``
+     - laser table and laser search, angular context
+   * - planar
+     - ``oce_planar``
+     - trackers, planar buffers with bypass, plane contexts, eligibility
+   * - direct
+     - ``oce_direct``
+     - direct-coded node bins
+   * - bin sequencer
+     - ``oce_bin_sequencer``
+     - orders a node's bins with their contexts, bin queue
+   * - coder
+     - ``oce_coder``
+     - context store with bypass, range update and renormalization, flush
+   * - packer
+     - ``oce_packer``
+     - carry resolution, output FIFO, word assembly
+   * - lane registers
+     - ``oce_lane_regs``
+     - configuration and status port
+
+Everything that depends on the node alone is computed in the prefetch and angular pipeline, which takes as many stages as timing needs.
+The planar loop reads a node's three buffer entries, forms its contexts and its updates, writes the merged words back in the cycle after the compare, and reads the next node's entries no more than 5 cycles after its own read.
+A write-back register for each buffer holds the last word written and is matched on the 8-bit word address, so a read of a word whose write is still in flight returns the new word.
+The trackers are flops with the same bypass.
+
+The bin sequencer hands bins to the coder over a valid/ready bin queue.
+A bin carries its value, its 9-bit context, an equiprobable flag, and a flush marker for the end of the slice.
+The coder reads each probability two cycles before it codes the bin, into a register.
+A bypass returns a probability written at distance one or two, so the range update and renormalization start from registers and fit one cycle.
+The context store (``fakeregfile_128x64``) holds four probabilities a word and has a bit-wise write mask, so each update writes one probability.
+
+The packer keeps the pending byte and the 0xFF run as a count, and its FIFO holds resolved items.
+Its registered almost-full flag leaves room for two items for each bin in the queue and in the coder, plus the flush, so backpressure on ``code_ready`` stops the coder without loss and the planar loop stops at a node boundary.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - per lane
+     - use
+   * - planar buffer
+     - ``fakeram7_256x32``, one port
+     - 3
+     - 512 entries of 16 bits, two to a word
+   * - context store
+     - ``fakeregfile_128x64``, one read and one write port, bit-wise write mask
+     - 1
+     - 512 probabilities of 16 bits, four to a word
+
+Both are used through wrappers (``oce_sram_256x32``, ``oce_regfile_128x64``).
+The project's own models of the two macros replace the kit's, which OR a write into the array.
+A read of a word that is written on the same edge returns the old word, in both macros.
+The wrappers hold the chip enable and write enable low while ``scan_en`` is 1.
