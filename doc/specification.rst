@@ -111,7 +111,8 @@ It is computed from the centre ``(cx, cy, cz)``::
         else:
             A = 2
 
-``L`` is the laser index, the number of lasers at or below the centre (at most 63, because the search has six steps).
+``L`` is the laser index, the number of lasers at or below the centre, limited to 63 because the search has six steps.
+With ``NL`` = 64 and every laser at or below the centre, the gap test gives ``A`` = 0.
 ``A`` is 1 when that laser passes within a quarter of the node's side above the centre.
 All products are exact signed integers (16 by 16 bits into 32).
 
@@ -119,6 +120,7 @@ Direct coding
 -------------
 
 A node is eligible for direct coding when its depth is at least ``DMIN`` and its word's ``only_child`` bit is set (its parent has one occupied child).
+The root has no parent, and the octree builder sends it with ``only_child`` 0.
 Both are known to a decoder before the node is decoded.
 An eligible node codes a direct flag, which is the word's ``direct`` bit.
 A node whose ``direct`` bit is set but which is not eligible is coded as an ordinary node, and its position bits below its depth are ignored.
@@ -127,6 +129,7 @@ The octree builder sets ``direct`` only on an eligible node whose points all sha
 A direct-coded node then codes its duplicate bin (the word's ``dup`` bit, set when two points share the position) and the position of the point below the node's depth, from the highest bit to the lowest, in the order ``x``, ``y``, ``z`` at each bit.
 These ``3*(14-d)`` position bins are equiprobable.
 A direct-coded node leaves the trackers and the planar buffers unchanged.
+Its ``occupancy`` field is not coded, and ``dup`` is ignored on every node that is not direct-coded.
 
 Planar coding
 -------------
@@ -163,8 +166,8 @@ The bins of a node are coded in this order.
    When the flag is 1, the plane position follows, context ``64 + 32*a + 8*Aa + G[a]``, where ``Aa`` is ``A`` for the z axis and 0 for the others.
 #. The occupancy bits of the children ``c`` = 0 to 7 that are not excluded.
    A child is excluded when some eligible axis has a planar flag of 1 and the child lies in the other half along that axis.
-   The last child that is not excluded is not coded when every earlier coded bit of the node was 0, because it must then be 1.
-   The context is ``n*8 + A*2 + zb``, where ``n`` is the number of 1 bits coded so far in this node, saturated at 3, and ``zb`` is bit 0 of ``c``.
+   The last child that is not excluded is not coded when every occupancy bit coded before it in this node was 0, because it must then be 1.
+   The context is ``n*8 + A*2 + zb``, where ``n`` is the number of occupancy bits of value 1 coded so far in this node, saturated at 3, and ``zb`` is bit 0 of ``c``.
 
 Contexts 0 to 208 are used.
 The rest of the 512 probabilities keep their start values.
