@@ -8,7 +8,7 @@ The coding of a slice is defined in the Helmond-OCE specification.
 Top-level ports
 ===============
 
-``LANES`` is 3.
+``LANES`` is 2.
 Lane ``K`` owns bit ``K`` of each one-bit group and the ``K``-th field of each bus.
 
 .. list-table::
@@ -127,10 +127,36 @@ Lane ``K`` owns bit ``K`` of each one-bit group and the ``K``-th field of each b
      - 24 each
      - shift clocks
      - south
-     - scan chains, chain ``C`` in group ``C / 8``
+     - scan chains, chain ``C`` in group ``C / 8`` (table below)
 
 Every port is synchronous to the clock given, and the handshakes are ordinary valid/ready: a word moves at an edge of ``core_clk`` where both are 1, and a valid word is held unchanged until it moves.
 ``scan_in`` is held at 0 and ``test_mode`` and ``scan_en`` at 0 in functional operation.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - top chains
+     - shift clock
+     - lane
+     - lane chains
+   * - 0 to 7
+     - ``scan_clk_0``
+     - 0
+     - 0 to 7 (``core_clk`` pin)
+   * - 8 to 15
+     - ``scan_clk_1``
+     - 1
+     - 0 to 7 (``core_clk`` pin)
+   * - 16 to 19
+     - ``scan_clk_2``
+     - 0
+     - 8 to 11 (``array_clk`` pin)
+   * - 20 to 23
+     - ``scan_clk_2``
+     - 1
+     - 8 to 11 (``array_clk`` pin)
+
+Each top chain continues from its lane chain into a segment of the shared registers, which shift on ``scan_clk_0``.
 
 Node word
 =========
@@ -299,7 +325,12 @@ Lane partition ports
      - in
      - 1
      - south, middle
-     - lane clock (in scan shift, the lane's shift clock)
+     - lane clock (in scan shift, the lane's own shift clock)
+   * - ``array_clk``
+     - in
+     - 1
+     - south
+     - clock of the laser table and the output FIFO (``core_clk`` in func and capture, ``scan_clk_2`` in scan shift)
    * - ``core_rst_n``
      - in
      - 1
@@ -315,11 +346,11 @@ Lane partition ports
      -
      - south
      - register response
-   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
      - in, in, out
      -
      - south
-     - scan enable and the lane's 8 chains
+     - scan enable and the lane's 12 chains, 0 to 7 on ``core_clk`` and 8 to 11 on ``array_clk``
 
 ``cfg_valid`` is a one-cycle request, and the next request comes only after the response.
 The lane answers with a one-cycle ``sts_valid`` within 4 cycles, with ``sts_error`` set where the register map calls for ERROR.
@@ -348,16 +379,16 @@ Requests that meet
    * - ``hresetn`` asserted while a lane transfer is in flight
      - the transfer either completes in the lane with its own address and data or is dropped; no other transfer follows; the master sees no response
    * - ``core_rst_n`` asserted while a lane transfer is in flight
-     - ERROR, and the lane's registers take their reset values
+     - ERROR, unless the lane had answered the transfer before the reset reached the bridge, in which case OKAY; either way the lane's registers take their reset values
    * - any lane transfer while ``core_rst_n`` is asserted or its release has not reached the bridge
-     - ERROR, nothing written
+     - ERROR, possibly after OKAY wait states, nothing written
 
 Resets
 ======
 
 ``core_rst_n`` and ``hresetn`` are independent.
 Each is asserted asynchronously.
-``core_rst_n`` is released through a two-flop synchronizer in the ``core_clk`` domain.
+``core_rst_n`` is released through two-flop synchronizers, one for each lane on the lane's clock and one for the shared logic.
 ``hresetn`` is released by the system synchronously to ``hclk``, and the AHB-Lite slave uses it directly.
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -369,6 +400,6 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``core_rst_n``
      - ``node_ready`` and ``code_valid`` fall at once, without a clock edge, and stay 0 until the lanes' registers have left reset. Every lane register, counter, laser table and slice in flight is cleared, and every lane is idle with ``enable`` 0. Lane transfers get ERROR until the release has reached the bridge. ``ID`` and ``LANES`` still answer.
    * - ``hresetn``
-     - ``hreadyout`` is 1 and ``hresp`` 0 during reset. The slave and the hclk side of the bridge return to idle. Lanes keep coding, and their registers, tables and enables are kept.
+     - ``hreadyout`` is 1 and ``hresp`` 0 during reset. The slave and the hclk side of the bridge return to idle. Lanes keep coding, and their registers, tables and enables are kept. A lane transfer in the first cycles after the release is held with wait states while the bridge links up again (about ten ``hclk`` cycles), then completes.
 
 In scan shift and capture (``test_mode`` 1) the synchronizer is bypassed and ``core_rst_n`` drives the lanes' reset directly.

@@ -4,7 +4,7 @@ Helmond-OCE specification
 
 Helmond-OCE is the octree geometry encoder of the lidar compression chip.
 Each of its lanes takes the nodes of one octree slice in breadth-first order and returns the slice as an arithmetic-coded byte stream.
-The block holds ``LANES`` identical lanes (3 in this implementation) and a shared part with a 32-bit AHB-Lite slave on its own clock, which loads each lane's parameters and laser table and reads its status.
+The block holds ``LANES`` identical lanes (2 in this implementation) and a shared part with a 32-bit AHB-Lite slave on its own clock, which loads each lane's parameters and laser table and reads its status.
 The target is ASAP7 at 850 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 Ports, the node word, the output stream and the register map are given in the Helmond-OCE interface document.
@@ -213,6 +213,7 @@ An equiprobable bin uses ``q = 32768`` and updates nothing::
 
 After the slice's last bin the coder calls ``shift()`` five times (the flush).
 The byte left in ``cache`` after the flush is not emitted.
+The fifth shift of the flush always resolves, so every slice emits at least one byte.
 The emitted bytes are packed into 32-bit words, first byte in bits 7 to 0.
 The slice's last word carries ``code_last`` and its number of valid bytes less one in ``code_bytes``, and its unused bytes are 0.
 
@@ -230,6 +231,8 @@ It then stops accepting, and waits until the slice's last word has left on ``cod
 If the lane is still enabled it sweeps again and accepts the next slice.
 If the enable has been cleared it becomes idle, and the status register says so.
 Clearing the enable never cuts a slice short.
+A slice is in flight from the acceptance of its first word until its last word has left on ``code_*``.
+A lane whose enable is cleared before it accepts a slice's first word becomes idle at once.
 
 The next slice's first word can wait at the input port, or in the input buffer, while the previous slice drains.
 It is not decoded until the sweep that follows, so a laser table loaded while the lane is idle applies to the whole of the next slice.
@@ -256,13 +259,13 @@ The units run west to east.
      - laser table and laser search, angular context
    * - planar
      - ``oce_planar``
-     - trackers, planar buffers with bypass, plane contexts, eligibility
+     - trackers, planar buffers with bypass, plane contexts, eligibility and the node's bin list
    * - direct
      - ``oce_direct``
      - direct-coded node bins
    * - bin sequencer
      - ``oce_bin_sequencer``
-     - orders a node's bins with their contexts, bin queue
+     - emits the node's bins in order with their contexts, bin queue
    * - coder
      - ``oce_coder``
      - context store with bypass, range update and renormalization, flush
@@ -274,18 +277,23 @@ The units run west to east.
      - configuration and status port
 
 Everything that depends on the node alone is computed in the prefetch and angular pipeline, which takes as many stages as timing needs.
+The search compares each table entry with ``floor(key / r)``, which is exact for integers and ``r`` > 0, so the pipeline holds two restoring dividers in place of seven multipliers.
+A read of a ``LASER`` register borrows the search's table multiplexers and holds the prefetch pipeline for one cycle.
 The planar loop reads a node's three buffer entries, forms its contexts and its updates, writes the merged words back in the cycle after the compare, and reads the next node's entries no more than 5 cycles after its own read.
 A write-back register for each buffer holds the last word written and is matched on the 8-bit word address, so a read of a word whose write is still in flight returns the new word.
-The trackers are flops with the same bypass.
+The trackers are flops updated at the end of a node's compare cycle, which the next node's compare always follows, so they need no bypass.
 
 The bin sequencer hands bins to the coder over a valid/ready bin queue.
 A bin carries its value, its 9-bit context, an equiprobable flag, and a flush marker for the end of the slice.
 The coder reads each probability two cycles before it codes the bin, into a register.
-A bypass returns a probability written at distance one or two, so the range update and renormalization start from registers and fit one cycle.
+A bypass returns a probability written by a bin accepted one or two cycles earlier, including one written at the same edge as the read, so the range update and renormalization start from registers and fit one cycle.
+The loop needs LVT cells to fit 1176 ps at the slow corner.
 The context store (``fakeregfile_128x64``) holds four probabilities a word and has a bit-wise write mask, so each update writes one probability.
 
 The packer keeps the pending byte and the 0xFF run as a count, and its FIFO holds resolved items.
-Its registered almost-full flag leaves room for two items for each bin in the queue and in the coder, plus the flush, so backpressure on ``code_ready`` stops the coder without loss and the planar loop stops at a node boundary.
+Its registered almost-full flag keeps a free entry for every item that the bins already accepted by the coder, and the flush, can still produce, so backpressure on ``code_ready`` stops the coder without loss and the planar loop stops at a node boundary.
+A FIFO entry holds all that one shift event resolves (the pending byte with its carry, the run, and the next byte), so a bin makes at most one entry.
+A run of N bytes of 0xFF or 0x00 takes N cycles to leave the packer, which is the only case in which a free output slows the coder.
 
 Memories
 --------
@@ -310,3 +318,14 @@ Both are used through wrappers (``oce_sram_256x32``, ``oce_regfile_128x64``).
 The project's own models of the two macros replace the kit's, which OR a write into the array.
 A read of a word that is written on the same edge returns the old word, in both macros.
 The wrappers hold the chip enable and write enable low while ``scan_en`` is 1.
+
+Clock-domain bridge
+-------------------
+
+Register transfers cross from ``hclk`` to ``core_clk`` and back over a request and acknowledge pair, each through a two-flop synchronizer.
+The held address, lane select, write data, read data and error registers have no reset, and are loaded only while the other side cannot sample them.
+The request, acknowledge and link flags are reset by their own domain.
+After its own reset each side stays down until the other side has echoed the down state, and it starts traffic only after the other side has echoed the up state.
+A one-cycle reset of either domain can therefore never make an old acknowledge answer a new request, so a transfer in flight either completes with its own address and data or is dropped.
+The core side treats the link as up only after the echo and the request line have both been low for three cycles, because two synchronizers launched on one edge can resolve up to two cycles apart.
+There is one reset synchronizer for each lane, clocked by the lane's clock, and one for the shared logic.

@@ -11,7 +11,7 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY))
 
 from model.oce_model import (  # noqa: E402
-    CONTEXT_DIRECT_FLAG, CONTEXT_DUPLICATE, COORD_BITS, HALF_PROBABILITY, LASERS, MAX_DEPTH,
+    CONTEXT_DIRECT_FLAG, CONTEXT_DUPLICATE, COORD_BITS, HALF_PROBABILITY, LANES, LASERS, MAX_DEPTH,
     LaneEncoder, Node, Params, child_half, coding_bound, encode_slices)
 
 SEED = 2718
@@ -187,9 +187,9 @@ def single(params, nodes):
 
 
 def workload():
-    sectors = [(-20, 25, 0.8), (100, 145, 1.3), (220, 265, 0.8)]
+    sectors = [(-20, 25, 0.8), (100, 145, 1.3)]
     lanes = {}
-    for index, (sensor, (start, stop, step)) in enumerate(zip(SENSORS, sectors)):
+    for index, (sensor, (start, stop, step)) in enumerate(zip(SENSORS[:LANES], sectors)):
         params = sensor.params(dmin=6, pth=0x90)
         points = sensor.scan(SCENE, start, stop, step)
         lanes[index] = single(params, build_octree(points, params.dmin))
@@ -353,7 +353,7 @@ def direct_shallow():
 
 def small():
     lanes = {}
-    for index, sensor in enumerate(SENSORS):
+    for index, sensor in enumerate(SENSORS[:LANES]):
         params = sensor.params(dmin=6, pth=0x90)
         rings = range(len(sensor.elevations) // 2 - 4, len(sensor.elevations) // 2)
         points = sensor.scan(SCENE, 20 + 120 * index, 24 + 120 * index, 1.0, rings=rings)

@@ -129,7 +129,7 @@ def test_header_carries_origin_only():
 def test_register_map():
     registers = RegisterMap()
     assert registers.access(ID, False).data == 0x0CE00100
-    assert registers.access(LANES_REGISTER, False).data == 3
+    assert registers.access(LANES_REGISTER, False).data == 2
     assert registers.access(PARAMS, False).data == 0x00C00F00
     assert registers.access(STATUS, False).data == 0x1
     assert registers.access(ID, True, 0).error
@@ -137,6 +137,7 @@ def test_register_map():
     assert registers.access(NODES, True, 0).error
     assert registers.access(ORIGIN_XY + 2, False).error
     assert registers.access(ORIGIN_XY, False, size=1).error
+    assert registers.access(0x800 + CTRL, False).error
     assert registers.access(0xC00 + CTRL, False).error
     assert registers.access(0x014, False).error
     assert registers.access(0x1008, False).error
