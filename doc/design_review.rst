@@ -77,10 +77,10 @@ Bench runs are named by their ``+test`` argument.
      - Each bump is modelled by points on every M9 strap of its net under the pad, and the 2.4% is shared as 2.0% at the top and 0.4% in the lane.
      - sign-off IR drop at both levels, and the project's IR script at 1.25 times both workloads
    * - DR-13
-     - With two lanes, group 2 would hold only top segments, about 31 flops against about 394.
+     - With two lanes of 8 chains each, chains 16 to 23 (group 2) would hold only top segments, about 13 flops against about 541 on every other chain.
      - serious
-     - With two lanes each lane gets a second clock pin on ``scan_clk_2`` and 12 chains, four of them in group 2. The design is built with three lanes, where the case does not arise.
-     - the chain-length script, if two lanes are built
+     - The block is built with two lanes. Each lane has a second clock pin, ``array_clk``, with its own test clock multiplexer at the top, carrying ``core_clk`` in func and capture and ``scan_clk_2`` in shift. It clocks the laser table and the output FIFO (1,387 of the lane's 4,230 flops), which form the lane's chains 8 to 11 in group 2, and the top segments are sized so that every chain holds about 365 flops. The top balances all four lane pins within 30 ps.
+     - the chain-length script, and the scan shift simulation through every chain
    * - DR-14
      - The scan flop's SI arcs have no condition, so a 2 ns input delay on the scan inputs fails in func at 1176 ps.
      - minor
@@ -97,7 +97,7 @@ Bench runs are named by their ``+test`` argument.
      - Every budget counts from the mean clock arrival at its level's registers, and flat timing checks the sum.
      - the flat timing script
    * - DR-17
-     - All top segments shift on ``scan_clk_0``, so group 0 carries about a quarter more flops than the others.
+     - All top segments shift on ``scan_clk_0``, so group 0 carries lane 0's ``core_clk`` flops and the shared registers, about 3,140 flops against 2,840 in group 1 and 2,770 in group 2, or 11 to 13% more.
      - minor
      - None, because no limit is broken and the stagger still spreads the edges.
      - the shift-workload IR and power run, reported by group

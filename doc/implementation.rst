@@ -3,12 +3,13 @@ Helmond-OCE implementation
 ==========================
 
 Helmond-OCE is built at two levels.
-The lane partition ``oce_lane`` is hardened once and placed three times (``LANES`` = 3), stacked from south to north, all at orientation R0.
+The lane partition ``oce_lane`` is hardened once and placed twice (``LANES`` = 2, chosen as given under Cell budget), stacked from south to north, both at orientation R0.
 The top level ``helmond_oce`` holds the shared logic (AHB-Lite slave, register file, clock-domain bridge, the top end of each lane's ``cfg_*`` and ``sts_*`` bus, reset synchronizers and the top scan segments), the port buffers, the test clock multiplexers and clock trunks, the scan lockup latches and the top power grid.
 The coding rules and the memories are given in the Helmond-OCE specification, and the ports and registers in the Helmond-OCE interface.
 
-The sizes below are planned figures.
-At RTL freeze the outline is set from the measured areas of both levels and joins the limits, and these figures stand until then.
+The lane's sizes below come from its first synthesis, and those of the shared part are planned.
+At RTL freeze the outline is set from the measured areas of both levels and joins the limits.
+RTL freeze is not yet declared, and these figures stand until then.
 
 Partitions
 ==========
@@ -21,16 +22,17 @@ Partitions
      - contents
      - clocks seen
    * - ``oce_lane``
-     - 3
+     - 2
      - node input, prefetch, angular, planar, direct, bin sequencer, coder, packer, lane registers, three ``fakeram7_256x32`` and one ``fakeregfile_128x64``
-     - one clock pin (``core_clk`` in func and capture, the lane's shift clock in shift)
+     - ``core_clk`` pin (``core_clk`` in func and capture, the lane's own shift clock in shift) and ``array_clk`` pin (``core_clk`` in func and capture, ``scan_clk_2`` in shift)
    * - ``helmond_oce``
      - 1
      - shared logic, port buffers, clock multiplexers and trunks, lockup latches, top grid
      - ``core_clk``, ``hclk``, ``scan_clk_0``, ``scan_clk_1``, ``scan_clk_2``
 
-The lane has one clock pin and one synchronous reset pin, and every clock-domain crossing lies in the top.
-Its func mode therefore times ``core_clk`` alone.
+The lane has two clock pins and one synchronous reset pin, and every clock-domain crossing lies in the top.
+The ``array_clk`` pin clocks the lane's two clock-gated arrays, the 64 x 16-bit laser table and the packer's output FIFO.
+Both pins carry ``core_clk`` in func and capture, so the lane's constraints define ``core_clk`` on both pins in those modes and the lane times ``core_clk`` alone.
 The lane has the same three modes as the top, and its timing views are written from its capture constraints as well, so that the top can time ``scan_en`` into it.
 
 Clocks and modes
@@ -87,8 +89,8 @@ The shift clocks are staggered by a third of their period by the chip's test con
 The scan inputs are held at 0 in func by the chip's test controller, and the func mode states this by case analysis, because the scan flops' SI arcs have no condition and a 2 ns input delay cannot be met at 1176 ps (DR-14).
 In shift and capture each port is timed against the clock that its registers take in that mode.
 
-Every lane clock pin is driven by its own test clock multiplexer at the southwest corner.
-The shared ``core_clk`` registers hang on the output of lane 0's multiplexer, and the ``hclk`` registers have a multiplexer of their own.
+Every lane clock pin is driven by its own test clock multiplexer at the southwest corner, which gives four lane multiplexers.
+The shared ``core_clk`` registers and the ``hclk`` registers have multiplexers of their own.
 
 .. list-table:: Clock multiplexers
    :header-rows: 1
@@ -97,9 +99,13 @@ The shared ``core_clk`` registers hang on the output of lane 0's multiplexer, an
      - func
      - shift
      - capture
-   * - lane ``K`` clock pin
+   * - lane ``K`` ``core_clk`` pin
      - ``core_clk``
      - ``scan_clk_K``
+     - ``core_clk``
+   * - lane ``K`` ``array_clk`` pin
+     - ``core_clk``
+     - ``scan_clk_2``
      - ``core_clk``
    * - shared ``core_clk`` registers
      - ``core_clk``
@@ -112,6 +118,11 @@ The shared ``core_clk`` registers hang on the output of lane 0's multiplexer, an
 
 A multiplexer selects the shift clock when ``test_mode`` and ``scan_en`` are both 1.
 The shift clocks are not defined in capture, so the multiplexers pass only ``core_clk`` there.
+
+In func the two pins of a lane carry ``core_clk`` through different multiplexers and trunks, and paths run between the two trees inside the lane (laser table to laser search, and packer logic to and from the output FIFO).
+The top therefore balances all four lane pins against each other (Clock tree).
+In shift the two pins carry different clocks, with ``array_clk`` 3333 ps after the ``core_clk`` pin in lane 0 and 1667 ps after it in lane 1.
+No chain crosses between the pins, and the lane's own shift timing must cover both offsets, because the one hardened lane is placed in both positions.
 
 Clock gates are instantiated in the RTL through a wrapper around the ASAP7 ICG.
 Its test enable is ``scan_en``, which opens every gate in shift.
@@ -126,7 +137,7 @@ Resets
 ``core_rst_n`` and ``hresetn`` are both active low and asserted asynchronously.
 The registers themselves take a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
 
-``core_rst_n`` is released through a two-flop synchronizer in the ``core_clk`` domain, placed at the southwest corner, and reaches each lane on its ``core_rst_n`` pin.
+``core_rst_n`` is released through three two-flop synchronizers, one for each lane on that lane's clock, placed beside the lane's clock pins, and one for the shared logic on its own clock.
 The ``core_rst_n`` port itself also forces ``node_ready`` and ``code_valid`` low at the top.
 They fall without a clock edge, and no word moves at the edge where the registers take their reset values.
 
@@ -134,7 +145,7 @@ They fall without a clock edge, and no word moves at the edge where the register
 Its address-phase capture and pending flag are reset by the port itself, and ``hreadyout`` is forced high while ``hresetn`` is asserted, so an access in the first cycle after the release is captured whatever drives ``hready``.
 
 The bridge's held address, lane select, write data and read data registers have no reset.
-Its request and acknowledge flags are each reset by their own domain's reset and, through a synchronizer, by the other domain's reset.
+Its request, acknowledge and link flags are reset by their own domain, and each side starts traffic only after the other side has echoed its state, as the specification describes under the clock-domain bridge.
 A transfer in flight therefore either completes with its own address and data or is dropped.
 
 In test mode each reset synchronizer is bypassed by its reset port, and the reset synchronizers are the only registers outside the scan chains.
@@ -142,9 +153,10 @@ In test mode each reset synchronizer is bypassed by its reset port, and the rese
 Scan
 ====
 
-The design has 24 chains, 8 for each shift group, and group ``K`` is lane ``K``.
-Chain ``C`` (``C`` = 8K + c) enters at ``scan_in[C]``, runs through lane ``K``'s chain ``c`` (lane pins ``scan_in[c]`` and ``scan_out[c]``) and then through one top segment of shared registers, and leaves at ``scan_out[C]``.
-The top segments shift on ``scan_clk_0``, and the 16 chains of groups 1 and 2 pass a lockup latch where they enter their segment.
+The design has 24 chains, 8 for each shift group.
+Lane ``K`` has 12 chains, 8 on its ``core_clk`` pin in group ``K`` and 4 on its ``array_clk`` pin in group 2, mapped to the top chains as given in the Helmond-OCE interface (Scan chains).
+Chain ``C`` enters at ``scan_in[C]``, runs through its lane chain and then through one top segment of shared registers, and leaves at ``scan_out[C]``.
+The top segments shift on ``scan_clk_0``, and the 16 chains 8 to 23 pass a lockup latch where they enter their segment.
 Scan outputs are gated by ``test_mode``, and the SRAM wrappers hold chip enable and write enable low while ``scan_en`` is 1.
 
 Each lockup latch is a ``DLLx1``, transparent while ``scan_clk_0`` (the capturing clock) is low (DR-11).
@@ -180,10 +192,48 @@ A latch transparent while the launching clock is low would fail on group 2.
 The chain definition counts flops only.
 The ASAP7 scan flop has only a QN output and every stage inverts, which the chain definition states for each chain.
 
-At the planned size a lane holds about 2,900 flops and the shared logic about 740.
-Each lane's flops are split into 8 chains of about 363 and the shared registers into 24 segments of about 31, and every chain holds about 394 flops.
-Lane chains differ by at most one flop, and so do segments, which keeps the chain lengths well within 5% of each other.
-Group 0 shifts its lane and every segment, 2,900 + 740 = 3,640 flops against 2,900 for the other groups, or about a quarter more.
+The first synthesis of the lane gave 4,230 flops.
+The laser table holds 1,024 of them and the output FIFO 363, so the ``array_clk`` pin takes 1,387 flops, about a third of the lane, and the ``core_clk`` pin 2,843.
+The shared part is planned at 300 flops.
+All 24 chains then hold (2 x 4,230 + 300) / 24 = 365 flops each, and the top segments are sized to make up the difference.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - chains
+     - lane pin
+     - lane flops
+     - top segment
+     - chain
+   * - 0 to 15
+     - ``core_clk``
+     - 2,843 / 8 = 355.4
+     - about 10
+     - about 365
+   * - 16 to 23
+     - ``array_clk``
+     - 1,387 / 4 = 346.8
+     - about 18
+     - about 365
+
+The segments hold 16 x 9.625 + 8 x 18.25 = 154 + 146 = 300 flops.
+Lane chains of one pin differ by at most one flop, and their segments take up that flop too, so every group has 8 chains of equal length, well within 5% of each other.
+
+Each shift clock drives the flops of its own group's lane chains, and ``scan_clk_0`` drives every top segment as well.
+
+.. list-table:: Flops on each shift clock
+   :header-rows: 1
+
+   * - clock
+     - flops
+   * - ``scan_clk_0``
+     - 2,843 (lane 0, ``core_clk`` pin) + 300 (shared) = 3,143
+   * - ``scan_clk_1``
+     - 2,843 (lane 1, ``core_clk`` pin)
+   * - ``scan_clk_2``
+     - 2 x 1,387 = 2,774 (both ``array_clk`` pins)
+
+Group 0 carries about 11% more flops than group 1 and 13% more than group 2.
 This breaks no limit, and the stagger still spreads the edges (DR-17).
 
 Floorplan
@@ -192,19 +242,22 @@ Floorplan
 Outline
 -------
 
-The first estimate is about 9,000 um2 of standard cells over both levels and about 4,000 um2 of SRAM.
-The SRAM area of one lane is
+The outline is derived from the lane's first synthesis, 3,270 um2 of standard cells and four SRAMs of
 
    3 x 8.36 x 42.0 + 8.36 x 33.6 = 1,053.4 + 280.9 = 1,334.3 um2,
 
-and the three lanes hold 4,002.8 um2.
-At 53% utilization (standard cells of both levels and the 12 SRAMs over the core), the core is (9,000 + 4,003) / 0.53 = 24,534 um2.
-A 1.4:1 rectangle of that area, taller than wide, is sqrt(24,534 / 1.4) = 132.4 um wide and 185.3 um tall.
-The core is rounded up to 133 x 186 um (24,738 um2, 52.6%).
-The die adds a margin of 1.08 um (four rows) on every side, which gives 135.16 x 188.16 um.
+or 4,604.4 um2 in all.
+The shared part is taken at a planned 450 um2 of standard cells until it is synthesized.
+At 53% utilization (standard cells of both levels and the 8 SRAMs over the core), the core is
 
-The outline is taller than wide because of the planar buffers.
-In a 186 x 133 um core the three lanes would share 133 - 12 - 2 x 4 = 113 um of height, or 37.7 um each, which is less than the 42 um height of a ``fakeram7_256x32``.
+   (2 x 3,270 + 450 + 2 x 1,334.3) / 0.53 = 9,658.6 / 0.53 = 18,224 um2.
+
+A 1.4:1 rectangle of that area, taller than wide, is sqrt(18,224 / 1.4) = 114.1 um wide and 159.7 um tall.
+The core is set to 114 x 160 um (18,240 um2, 53.0%, 1.40:1).
+The die adds a margin of 1.08 um (four rows) on every side, which gives 116.16 x 162.16 um.
+
+The outline stays taller than wide.
+A wide outline of the same area (160 x 114 um) would give lane strips of (114 - 12 - 4) / 2 = 49 um, which still hold the 42 um planar buffers but leave only 7 um of rows above them.
 
 Strips
 ------
@@ -217,42 +270,34 @@ Strips
      - position
      - contents
    * - shared strip
-     - 133 x 12 um
+     - 114 x 12 um
      - south edge
      - shared logic, test clock multiplexers, reset synchronizers, lockup latches, south port buffers
    * - lane 0
-     - 127 x 54 um
+     - 108 x 71.82 um
      - on the shared strip
      - ``oce_lane``
    * - channel
-     - 127 x 4 um
+     - 108 x 4 um
      - south of lane 1
-     - clock trunk of lane 1, its ``cfg_*``, ``sts_*`` and scan buses
+     - clock trunks of lane 1's two clock pins, its ``cfg_*``, ``sts_*`` and scan buses
    * - lane 1
-     - 127 x 54 um
-     - on the channel
-     - ``oce_lane``
-   * - channel
-     - 127 x 4 um
-     - south of lane 2
-     - clock trunk of lane 2, its ``cfg_*``, ``sts_*`` and scan buses
-   * - lane 2
-     - 127 x 54 um
+     - 108 x 71.82 um
      - on the channel
      - ``oce_lane``
    * - port-buffer columns
-     - 3 x 186 um each
+     - 3 x 160 um each
      - west and east edges
      - buffers of the node and code ports
 
-The lanes are 133 - 2 x 3 = 127 um wide.
-The stack is 12 + 3 x 54 + 2 x 4 = 182 um tall and leaves 4 um free along the north edge.
-A lane strip is 6,858 um2 and holds about 2,820 um2 of cells (its part of the 9,000 um2 by planned cell count) and its 1,334 um2 of SRAM, which is 61%.
-The 4,164 um2 of the core outside the lanes holds about 530 um2 of shared logic and the port buffers, multiplexers, latches and trunk repeaters, and the core as a whole comes to 53%.
-A lane is 54 um (200 rows) tall, which leaves 12 um of rows above the SRAMs along the whole lane.
+The lanes are 114 - 2 x 3 = 108 um wide.
+A lane is 71.82 um (266 rows) tall, which is more than the 42 um of a planar buffer and leaves 29.82 um of rows above the SRAMs along the whole lane.
+The stack is 12 + 2 x 71.82 + 4 = 159.64 um tall and leaves 0.36 um free along the north edge.
+A lane strip is 108 x 71.82 = 7,756.6 um2 and holds the lane's 4,604.4 um2 of cells and SRAMs, which is 59.4%.
+The 2,727 um2 of the core outside the lanes holds the 450 um2 of shared logic and the port buffers, multiplexers, latches and trunk repeaters, and the core as a whole comes to 53.0%.
 
 The node stream enters every lane from the west and the code stream leaves at the east.
-The top routes the ``cfg_*``, ``sts_*`` and scan buses of lanes 1 and 2 north over the lanes on M7 and drops them into the channel south of their lane.
+The top routes the ``cfg_*``, ``sts_*`` and scan buses of lane 1 north over lane 0 on M7 and drops them into the channel south of lane 1.
 
 Lane floorplan
 --------------
@@ -261,8 +306,9 @@ The units run west to east in the lane's data-flow order (Helmond-OCE specificat
 The three planar buffers sit together along the lane's south edge under the planar unit, and the context store sits along the same edge under the coder.
 Each SRAM is flush with the south edge at orientation R0 (pins on its west edge) or MY (pins on its east edge), whichever makes its pin edge face its unit.
 A channel of at least 5 um runs beside every pin edge for the hold buffers, because every SRAM input needs 50 ps of hold at each corner, which takes about five buffers.
-The four SRAMs and their channels take 4 x 8.36 + 4 x 5 = 53.4 um of the 127 um south edge.
-The middle of the south edge is kept free of SRAMs for the clock pin, with the planar buffers west of it and the context store east of it.
+The four SRAMs and their channels take 4 x 8.36 + 4 x 5 = 53.4 um of the 108 um south edge.
+The middle of the south edge is kept free of SRAMs for the two clock pins, with the planar buffers west of it and the context store east of it.
+The ``array_clk`` tree spans the lane as the ``core_clk`` tree does, from the laser table in the angular unit to the output FIFO in the packer at the east end, so the two trees are of similar depth.
 
 .. list-table:: Lane pins
    :header-rows: 1
@@ -270,15 +316,15 @@ The middle of the south edge is kept free of SRAMs for the clock pin, with the p
    * - edge
      - pins
      - count
-   * - west (54 um)
+   * - west (71.82 um)
      - ``node_valid``, ``node_ready``, ``node_data[63:0]``
      - 66
-   * - east (54 um)
+   * - east (71.82 um)
      - ``code_valid``, ``code_ready``, ``code_data[31:0]``, ``code_last``, ``code_bytes[1:0]``
      - 37
-   * - south (127 um)
-     - ``core_clk`` at the middle, ``core_rst_n``, ``cfg_*``, ``sts_*``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 95
+   * - south (108 um)
+     - ``core_clk`` at the middle and ``array_clk`` beside it, ``core_rst_n``, ``cfg_*``, ``sts_*``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - 104
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -286,12 +332,12 @@ The middle of the south edge is kept free of SRAMs for the clock pin, with the p
    * - edge
      - pins
      - count
-   * - west (186 um)
+   * - west (160 um)
      - ``node_valid``, ``node_ready``, ``node_data``, each lane's group beside its lane
-     - 198
-   * - east (186 um)
+     - 132
+   * - east (160 um)
      - ``code_valid``, ``code_ready``, ``code_data``, ``code_last``, ``code_bytes``, each lane's group beside its lane
-     - 111
+     - 74
    * - south, west end
      - ``core_clk``, ``hclk``, ``scan_clk_0``, ``scan_clk_1``, ``scan_clk_2``, ``core_rst_n``, ``hresetn``
      - 7
@@ -330,7 +376,7 @@ Signals stop at M6 inside a lane, so the top can route over the lanes on M7.
 Bumps stand at a 50 um pitch over the block on M9, with VDD and VSS alternating along rows and columns.
 Each bump is modelled by source points on every M9 strap of its net under the bump pad (DR-12).
 One point a bump reads about twice the drop.
-Until the chip fixes the bump grid against the block, the grid is taken centred on the core, which puts 3 x 4 bumps (6 a rail) at x = 16.5, 66.5 and 116.5 um and y = 18, 68, 118 and 168 um in core coordinates.
+Until the chip fixes the bump grid against the block, the grid is taken centred on the core, which puts 3 x 4 bumps (6 a rail) at x = 7, 57 and 107 um and y = 5, 55, 105 and 155 um in core coordinates.
 
 IR drop
 -------
@@ -376,18 +422,21 @@ The two workloads are the functional peak (the sustained workload bench run with
      - 11.5 mW
      - 0.4 mW
    * - block
-     - 34.5 mW
-     - 1.2 mW
+     - 23 mW
+     - 0.8 mW
 
 The first estimate for the top is about 1.6% at 2 W/mm2, scaled from an ASAP7 grid with 50 um bumps and sources on the straps under each pad.
-Note that the SRAMs alone give 34.5 mW, or 1.4 W/mm2 over the 0.0247 mm2 core, and this estimate is weak until the workload's power is measured.
+Note that the SRAMs alone give 23 mW, or 1.26 W/mm2 over the 0.0182 mm2 core, and this estimate is weak until the workload's power is measured.
 
 Clock tree
 ==========
 
-The ``core_clk`` tree starts at the southwest corner and reaches each lane's clock pin at the middle of its south edge.
-With the pins at x = 66.5 um and y = 12, 70 and 128 um in core coordinates, the trunks are 78.5, 136.5 and 194.5 um long, and the nearer lanes take a balancing delay.
-Inside a lane the farthest register is 63.5 + 54 = 117.5 um from the mid-south pin, against 181 um from a corner pin (DR-15).
+The ``core_clk`` tree starts at the southwest corner and reaches both clock pins of each lane at the middle of its south edge.
+With the pins at x = 57 um and y = 12 and 87.82 um in core coordinates, the trunks are 69 and 144.8 um long, and lane 0's two trunks take a balancing delay.
+Inside a lane the farthest register is 54 + 71.82 = 125.8 um from the mid-south pins, against 179.8 um from a corner pin (DR-15).
+
+The two pins of a lane are fed by different multiplexers and trunks, and the lane times the paths between their trees as paths of one clock.
+The top's 30 ps of skew therefore holds between all four lane pins, and the lane's 40 ps between its registers on both pins.
 
 .. list-table:: Clock budget at SS
    :header-rows: 1
@@ -395,12 +444,12 @@ Inside a lane the farthest register is 63.5 + 54 = 117.5 um from the mid-south p
    * - item
      - insertion
      - skew
-   * - top, from ``core_clk`` to each lane's pin (multiplexer, trunk, balancing delay)
+   * - top, from ``core_clk`` to each of the four lane pins (multiplexer, trunk, balancing delay)
      - 120 ps
-     - 30 ps between the lanes' pins
-   * - lane, from its pin to its registers
+     - 30 ps between all four lane pins
+   * - lane, from either pin to its registers
      - 210 ps
-     - 40 ps
+     - 40 ps over the registers of both pins
    * - margin
      - 20 ps
      - 10 ps
@@ -412,14 +461,15 @@ The shared registers are balanced to the mean arrival at the lanes' registers.
 Clock buffers and clock gates are LVT.
 The SRAMs' clock pins are balanced with the registers around them rather than put on a tree of their own.
 
-Each shift clock reaches its lane through that lane's multiplexer and trunk, and ``scan_clk_0`` also clocks the shared registers in shift.
+``scan_clk_0`` and ``scan_clk_1`` reach the ``core_clk`` pins of lanes 0 and 1, and ``scan_clk_2`` reaches both ``array_clk`` pins, each through that pin's multiplexer and trunk.
+``scan_clk_0`` also clocks the shared registers in shift.
 Each shift clock's skew is held within 80 ps.
 
 Port budgets
 ============
 
 Every budget counts from the mean clock arrival at the registers of the level where it is set (DR-16).
-The top sees a lane through the lane's timing model, and flat timing of the top with the three lanes checks the sum.
+The top sees a lane through the lane's timing model, and flat timing of the top with the two lanes checks the sum.
 
 .. list-table::
    :header-rows: 1
@@ -465,9 +515,12 @@ Cell budget
    * - item
      - lane
      - top
-   * - cells, planned
-     - 16,000
-     - 3,000
+   * - cells
+     - 25,105 (first synthesis)
+     - 3,000 (planned)
+   * - standard-cell area
+     - 3,270 um2 (first synthesis)
+     - 450 um2 (planned)
    * - cells, ceiling
      - 32,000
      - 6,000
@@ -478,7 +531,13 @@ Cell budget
      - at most 32%
      - at most 32%
 
-At the planned size the block has 3 x 16,000 + 3,000 = 51,000 cells.
+The block's target is about 51,000 cells.
+With two lanes it has 2 x 25,105 + 3,000 = 53,210 cells, and with three it would have 3 x 25,105 + 3,000 = 78,315.
+``LANES`` is therefore 2.
+Each lane codes one bin per cycle, so the block codes 1.7 Gbins/s at 850 MHz.
+
+The flow lists LVT first among the threshold-voltage libraries (LVT, RVT, SLVT), because the coder's range loop needs LVT cells to meet 1176 ps at the slow corner.
+With RVT cells the loop misses by about 150 ps before placement.
 
 SRAM timing
 ===========

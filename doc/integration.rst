@@ -2,9 +2,10 @@
 Helmond-OCE integration
 =======================
 
-Helmond-OCE is a hard block, planned at 135.16 x 188.16 um and taller than wide, with a single instance in the chip.
+Helmond-OCE is a hard block, planned at 116.16 x 162.16 um and taller than wide, with a single instance in the chip.
+The outline is fixed at RTL freeze, and until then this size can change.
 Its clocks and resets enter at the southwest corner, which is placed beside the chip's clock generator.
-The node inputs of its three lanes are on the west edge facing the octree builder, the coded outputs on the east edge, and the AHB-Lite and scan ports on the south edge.
+The node inputs of its two lanes are on the west edge facing the octree builder, the coded outputs on the east edge, and the AHB-Lite and scan ports on the south edge.
 The block uses every metal layer up to M9, so no chip wire crosses it.
 Pins, the node word, the output stream and the registers are given in the Helmond-OCE interface, and sizes and budgets in the Helmond-OCE implementation.
 
