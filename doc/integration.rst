@@ -25,6 +25,7 @@ Resets
 The block synchronizes its release to ``core_clk``.
 
 ``hresetn`` is asserted asynchronously and must be released synchronously to ``hclk``, as AHB-Lite requires.
+Its release must arrive within 800 ps of the ``hclk`` edge that launches it, because it also forces ``hreadyout`` high through a gate, and that path must fit one ``hclk`` period with the 1,250 ps output budget.
 The AHB-Lite slave uses it without a synchronizer.
 
 The two resets are independent, and the effect of each alone is given in the Helmond-OCE interface (Resets).

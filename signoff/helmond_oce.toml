@@ -32,6 +32,13 @@ lef = "build/oce_lane/oce_lane.lef"
 gds = "build/oce_lane/final.gds"
 lib = { slow = "build/oce_lane/oce_lane_slow.lib", fast = "build/oce_lane/oce_lane_fast.lib", typical = "build/oce_lane/oce_lane_typical.lib" }
 
+# hresetn is released synchronously to hclk and forces hreadyout high through a gate, so its
+# budget leaves room for that path inside one hclk period
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 0.8]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

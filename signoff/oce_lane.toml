@@ -36,3 +36,44 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# port budgets at the lane pins, against the mean clock arrival at the lane's registers
+[[timing.port]]
+name = ["node_*"]
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["code_*"]
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["cfg_*", "sts_*"]
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "shift", "capture"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["scan_in", "scan_out", "scan_en"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift", "capture"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

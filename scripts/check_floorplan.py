@@ -1,0 +1,434 @@
+#!/usr/bin/env python3
+"""Holds a placed level and its flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import glob
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+MEMORIES = ("fakeram7_256x32", "fakeregfile_128x64")
+SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(L|R|SL)$")
+PLAIN_FLOP = re.compile(r"^DFF(H|L)Q(N)?x\d_ASAP7_75t_(L|R|SL)$")
+BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_(L|R|SL)$")
+LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+
+LEVELS = {
+    "oce_lane": {
+        "top_layer": "M6",
+        "edges": [("node_*", "west"), ("code_*", "east"), ("*", "south")],
+        "middle": ["core_clk"],
+        "west_end": [],
+        "chains": 12,
+    },
+    "helmond_oce": {
+        "top_layer": "M7",
+        "edges": [("node_*", "west"), ("code_*", "east"), ("*", "south")],
+        "middle": [],
+        "west_end": ["core_clk", "hclk", "scan_clk_*", "core_rst_n", "hresetn"],
+        "chains": 24,
+    },
+}
+UTILIZATION = (53.0, 5.0)
+CHANNEL_UM = 5.0
+LENGTH_SPREAD = 0.05
+
+
+def read_config(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"size": (0.0, 0.0), "pins": {}}
+            elif name and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[0] == "DIRECTION":
+                masters[name]["pins"][pin] = words[1]
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return masters
+
+
+def def_from_odb(odb, out):
+    script = f"read_db {odb}\nwrite_def {out}\n"
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write(script)
+    subprocess.run(["openroad", "-no_init", "-exit", handle.name], check=True,
+                   stdout=subprocess.DEVNULL)
+    os.unlink(handle.name)
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(v) / units for v in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
+        x, y, count, step = (int(v) for v in match.groups())
+        rows.append((x / units, y / units, (x + count * step) / units))
+
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        components[name] = {
+            "master": master,
+            "status": placed.group(1) if placed else "UNPLACED",
+            "x": int(placed.group(2)) / units if placed else None,
+            "y": int(placed.group(3)) / units if placed else None,
+            "orient": placed.group(4) if placed else None,
+        }
+
+    pins = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        if re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
+        layer = re.search(r"\+ LAYER (\S+)", entry)
+        placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        pins[name.group(1)] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(placed.group(2)) / units if placed else None,
+            "y": int(placed.group(3)) / units if placed else None,
+        }
+
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    wires = []
+    for entry in (section.group(1).split(";") if section else []):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+        wires += [(name.group(1), layer) for layer in re.findall(r"(?:ROUTED|NEW) (M\d)", entry)]
+    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+            "wires": wires}
+
+
+def pin_edge(pin, die, tolerance=0.5):
+    x, y = pin["x"], pin["y"]
+    if abs(x - die[0]) <= tolerance:
+        return "west"
+    if abs(x - die[2]) <= tolerance:
+        return "east"
+    if abs(y - die[1]) <= tolerance:
+        return "south"
+    if abs(y - die[3]) <= tolerance:
+        return "north"
+    return "inside"
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+        self.opens = 0
+
+    def item(self, name, good, detail):
+        print(f"{'PASS' if good else 'FAIL'}  {name}: {detail}")
+        if not good:
+            self.failures += 1
+
+    def open(self, name, detail, required):
+        print(f"{'FAIL' if required else 'OPEN'}  {name}: {detail}")
+        if required:
+            self.failures += 1
+        else:
+            self.opens += 1
+
+
+def check_layers(report, settings, level, design):
+    wanted = (LAYERS.index("M2"), LAYERS.index(level["top_layer"]))
+    bottom = settings.get("MIN_ROUTING_LAYER")
+    top = settings.get("MAX_ROUTING_LAYER")
+    report.item("routing layers", (bottom, top) == ("M2", level["top_layer"]),
+                f"MIN_ROUTING_LAYER {bottom}, MAX_ROUTING_LAYER {top}, target M2 to {level['top_layer']}")
+    stray = [name for name, pin in design["pins"].items()
+             if pin["layer"] not in LAYERS[wanted[0]:wanted[1] + 1]]
+    report.item("pin layers", not stray, f"{len(stray)} pins outside M2 to {level['top_layer']} {stray[:4]}")
+    high = sorted({f"{net} on {layer}" for net, layer in design["wires"]
+                   if LAYERS.index(layer) > wanted[1]})
+    report.item("signal wires", not high, f"{len(high)} above {level['top_layer']} {high[:4]}")
+
+
+def cell_area(design, masters):
+    return sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+               for c in design["components"].values()
+               if c["master"] in masters and not c["master"].startswith(("FILLER", "DECAP")))
+
+
+def check_utilization(report, design, masters, core, inner):
+    area = 0.0
+    missing = set()
+    for component in design["components"].values():
+        master = component["master"]
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        if master in inner:
+            area += inner[master]
+            continue
+        if master not in masters:
+            missing.add(master)
+            continue
+        width, height = masters[master]["size"]
+        area += width * height
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    percent = 100.0 * area / core_area
+    target, band = UTILIZATION
+    report.item("masters", not missing, f"{len(missing)} without a LEF size {sorted(missing)[:4]}")
+    report.item("utilization", abs(percent - target) <= band,
+                f"{percent:.1f}% of the {core_area:.0f} um2 core, target {target:.0f} +- {band:.0f}%")
+
+
+def check_memories(report, settings, design, masters):
+    die = design["die"]
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
+    boxes = {}
+    for name, component in design["components"].items():
+        if component["master"] in MEMORIES:
+            width, height = masters[component["master"]]["size"]
+            boxes[name] = (component["x"], component["y"], component["x"] + width,
+                           component["y"] + height, component["orient"])
+    if not boxes:
+        print("N/A   memories: none at this level")
+        return
+
+    for name, (x0, y0, x1, y1, orient) in sorted(boxes.items()):
+        problems = []
+        if orient not in ("N", "FN"):
+            problems.append(f"orientation {orient}")
+        if abs(y0 - die[1]) > 0.001:
+            problems.append(f"{y0 - die[1]:.3f} um off the south edge")
+        pin_x = x0 if orient == "N" else x1
+        reach = halo_x + CHANNEL_UM
+        low, high = (pin_x - reach, pin_x) if orient == "N" else (pin_x, pin_x + reach)
+        if low < die[0] - 0.001 or high > die[2] + 0.001:
+            problems.append("pin channel runs off the outline")
+        for other, (ox0, oy0, ox1, oy1, _) in boxes.items():
+            if other == name:
+                continue
+            if ox0 < x1 and x0 < ox1 and oy0 < y1 and y0 < oy1:
+                problems.append(f"overlaps {other}")
+            if ox0 < high - 0.001 and low + 0.001 < ox1 and oy0 < y1 and y0 < oy1:
+                problems.append(f"pin channel under {CHANNEL_UM} um, blocked by {other}")
+        report.item(f"memory {name}", not problems,
+                    "; ".join(problems) or f"{orient} at ({x0:.2f}, {y0:.2f}), pin channel clear")
+
+    intruders = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if component["master"] in MEMORIES or not master or component["x"] is None:
+            continue
+        width, height = master["size"]
+        for memory, (x0, y0, x1, y1, _) in boxes.items():
+            if (component["x"] < x1 + halo_x and x0 - halo_x < component["x"] + width
+                    and component["y"] < y1 + halo_y and y0 - halo_y < component["y"] + height):
+                intruders.append(f"{name} at {memory}")
+    report.item("memory keep-outs", not intruders,
+                f"{len(intruders)} cells within {halo_x} x {halo_y} um of a memory {intruders[:3]}")
+
+
+def check_pins(report, level, design):
+    die = design["die"]
+    wrong = []
+    unplaced = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["x"] is None:
+            unplaced.append(name)
+            continue
+        base = name.split("[")[0]
+        wanted = next(edge for pattern, edge in level["edges"] if fnmatch.fnmatch(base, pattern))
+        found = pin_edge(pin, die)
+        if found != wanted:
+            wrong.append(f"{name} {found}")
+        if any(fnmatch.fnmatch(base, pattern) for pattern in level["middle"]):
+            middle = (die[0] + die[2]) / 2
+            if abs(pin["x"] - middle) > 1.0:
+                wrong.append(f"{name} {pin['x'] - middle:+.2f} um from the middle")
+        if any(fnmatch.fnmatch(base, pattern) for pattern in level["west_end"]):
+            if pin["x"] > die[0] + 0.25 * (die[2] - die[0]):
+                wrong.append(f"{name} not at the west end")
+    report.item("pins placed", not unplaced, f"{len(unplaced)} without a place {unplaced[:4]}")
+    report.item("pin sides", not wrong, f"{len(wrong)} on the wrong edge {wrong[:6]}")
+
+
+def drivers_and_loads(design, masters):
+    driver = {}
+    loads = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance == "PIN":
+                loads.setdefault(net, []).append(("PIN", pin))
+                driver.setdefault(net, ("PIN", pin))
+                continue
+            master = masters.get(design["components"][instance]["master"], {"pins": {}})
+            if master["pins"].get(pin) == "OUTPUT":
+                driver[net] = (instance, pin)
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+    return driver, loads
+
+
+def check_scan(report, level, design, masters, require_chains):
+    components = design["components"]
+    plain = sorted(name for name, c in components.items() if PLAIN_FLOP.match(c["master"]))
+    flops = sorted(name for name, c in components.items() if SCAN_FLOP.match(c["master"]))
+    report.item("scan flops", not plain and flops,
+                f"{len(flops)} scan flops, {len(plain)} plain flops {plain[:4]}")
+
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_net[(instance, pin)] = net
+    driver, loads = drivers_and_loads(design, masters)
+
+    def source(net):
+        seen = 0
+        while net in driver and driver[net][0] != "PIN" and seen < 64:
+            instance = driver[net][0]
+            if not BUFFER.match(components[instance]["master"]):
+                return driver[net]
+            net = pin_net.get((instance, "A"))
+            seen += 1
+        return driver.get(net)
+
+    loose = [flop for flop in flops if source(pin_net.get((flop, "SE"))) != ("PIN", "scan_en")]
+    report.item("scan enables", not loose, f"{len(loose)} SE pins not driven from scan_en {loose[:4]}")
+
+    looped = [flop for flop in flops if source(pin_net.get((flop, "SI"))) == (flop, "QN")]
+    if len(looped) == len(flops):
+        report.open("scan chains", f"not stitched yet, every SI loops to its own QN ({len(flops)} flops)",
+                    require_chains)
+        return
+
+    def next_stage(net):
+        found = []
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN":
+                    found.append(("PIN", pin))
+                elif pin == "SI":
+                    found.append((instance, pin))
+                elif BUFFER.match(components[instance]["master"]) or components[instance]["master"].startswith("DLL"):
+                    out = [p for (i, p) in [(instance, "Y"), (instance, "Q")] if (i, p) in pin_net]
+                    stack += [pin_net[(instance, p)] for p in out]
+        return found
+
+    lengths = []
+    problems = []
+    covered = set()
+    for chain in range(level["chains"]):
+        port = f"scan_in[{chain}]"
+        net = next((n for n, c in design["nets"].items() if ("PIN", port) in c), None)
+        length = 0
+        stage = next_stage(net) if net else []
+        while stage and stage[0][0] != "PIN":
+            if len(stage) != 1:
+                problems.append(f"chain {chain} forks at {stage}")
+                break
+            flop = stage[0][0]
+            if flop in covered:
+                problems.append(f"chain {chain} meets {flop} again")
+                break
+            covered.add(flop)
+            length += 1
+            stage = next_stage(pin_net.get((flop, "QN")))
+        if not stage or stage[0] != ("PIN", f"scan_out[{chain}]"):
+            problems.append(f"chain {chain} does not end on scan_out[{chain}]")
+        lengths.append(length)
+    missing = len(flops) - len(covered)
+    if missing:
+        problems.append(f"{missing} scan flops on no chain")
+    if lengths and max(lengths) > (1 + LENGTH_SPREAD) * min(lengths):
+        problems.append(f"lengths {min(lengths)} to {max(lengths)} differ by more than 5%")
+    report.item("scan chains", not problems, "; ".join(problems[:4]) or f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design", help="placed database (.odb) or DEF")
+    parser.add_argument("--config", required=True, help="the level's flow/LEVEL/config.mk")
+    parser.add_argument("--lef", action="append", default=[], help="more LEF files, such as a hardened lane")
+    parser.add_argument("--write-def", help="keep the DEF read from an .odb here")
+    parser.add_argument("--inner", action="append", default=[],
+                        help="a placed hardened block (.odb or .def), whose cells and memories count in place of its outline")
+    parser.add_argument("--require-chains", action="store_true", help="fail when the chains are not stitched")
+    args = parser.parse_args()
+
+    settings = read_config(args.config)
+    level = LEVELS[settings["DESIGN_NAME"]]
+    masters = read_lefs(glob.glob(f"{FLOW_HOME}/platforms/asap7/lef/*.lef") + args.lef)
+
+    path = args.design
+    if path.endswith(".odb"):
+        path = args.write_def or tempfile.mktemp(suffix=".def")
+        def_from_odb(args.design, path)
+    design = read_def(path)
+    if path != args.design and not args.write_def:
+        os.unlink(path)
+
+    inner = {}
+    for block in args.inner:
+        block_def = block
+        if block.endswith(".odb"):
+            block_def = tempfile.mktemp(suffix=".def")
+            def_from_odb(block, block_def)
+        contents = read_def(block_def)
+        name = re.search(r"^DESIGN (\S+)", open(block_def).read(), re.M).group(1)
+        inner[name] = cell_area(contents, masters)
+        if block_def != block:
+            os.unlink(block_def)
+
+    core = [float(v) for v in settings["CORE_AREA"].split()] if "CORE_AREA" in settings else None
+    if core is None:
+        core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+                max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27]
+
+    report = Report()
+    print(f"{settings['DESIGN_NAME']} from {args.design}")
+    check_layers(report, settings, level, design)
+    check_utilization(report, design, masters, core, inner)
+    check_memories(report, settings, design, masters)
+    check_pins(report, level, design)
+    check_scan(report, level, design, masters, args.require_chains)
+    verdict = "FAIL" if report.failures else "OPEN" if report.opens else "PASS"
+    print(f"FLOORPLAN {verdict} ({report.failures} failed, {report.opens} not judged)")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
