@@ -66,7 +66,8 @@
       "+test=ctx_reuse",
       "+test=reload",
       "+test=ahb_errors",
-      "+test=direct_shallow"
+      "+test=direct_shallow",
+      "+test=capture"
     ]
   },
   "spec": "doc/specification.rst",

@@ -131,6 +131,7 @@ Lane ``K`` owns bit ``K`` of each one-bit group and the ``K``-th field of each b
 
 Every port is synchronous to the clock given, and the handshakes are ordinary valid/ready: a word moves at an edge of ``core_clk`` where both are 1, and a valid word is held unchanged until it moves.
 ``scan_in`` is held at 0 and ``test_mode`` and ``scan_en`` at 0 in functional operation.
+In scan capture (``test_mode`` 1, ``scan_en`` 0) every register is clocked by ``core_clk`` and ``hclk`` is stopped, so the AHB-Lite ports and ``hresetn`` are sampled on ``core_clk`` edges, and ``scan_out`` shows the last register of each chain.
 
 .. list-table:: Scan chains
    :header-rows: 1

@@ -65,18 +65,33 @@ module helmond_oce_tb;
   real hclk_drive = 0.2;
   longint cycle = 0;
 
+  // capture mode clocks every register, the bus side included, from core_clk at 100 MHz
+  bit capture_mode = $test$plusargs("test=capture");
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.1765;
+    if (capture_mode)
+      core_period = 10.0;
     core_drive = core_period * 0.1;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
   // hclk starts at an odd offset, so its edges walk across the core_clk phases
   initial begin
-    #(0.7371);
-    forever #(hclk_period / 2.0) hclk = ~hclk;
+    if (!capture_mode) begin
+      #(0.7371);
+      forever #(hclk_period / 2.0) hclk = ~hclk;
+    end
   end
+
+  // the AHB-Lite master and its checks follow the clock of the slave's registers
+  task automatic bus_edge();
+    if (capture_mode)
+      @(posedge core_clk);
+    else
+      @(posedge hclk);
+  endtask
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
@@ -513,10 +528,11 @@ module helmond_oce_tb;
       core_release_edges--;
   end
 
-  // hreadyout and hresp from the first hclk edge in reset on
+  // hreadyout and hresp from the first bus clock edge in reset on
   bit hreset_edge_seen = 1'b0;
 
-  always @(posedge hclk) begin
+  always begin
+    bus_edge();
     if (!hresetn && hreset_edge_seen) begin
       if (hreadyout !== 1'b1)
         fail("hreadyout low while hresetn is asserted");
@@ -528,7 +544,7 @@ module helmond_oce_tb;
 
   // scan outputs are gated off outside test mode
   always @(posedge core_clk)
-    if (core_rst_n && scan_out !== '0)
+    if (core_rst_n && !test_mode && scan_out !== '0)
       fail($sformatf("scan_out %06x with test_mode 0", scan_out));
 
   // stalls and run time
@@ -597,7 +613,7 @@ module helmond_oce_tb;
 
       // back-to-back transfers, each address phase in the previous data phase
       if (ahb_kind == AHB_PIPE) begin
-        @(posedge hclk);
+        bus_edge();
         #(hclk_drive);
         issued = 0;
         active = -1;
@@ -608,7 +624,7 @@ module helmond_oce_tb;
         hwrite = pipe_write[0];
         hsize = 3'd2;
         forever begin
-          @(posedge hclk);
+          bus_edge();
           if (!hresetn) begin
             ahb_aborted = 1'b1;
             break;
@@ -657,7 +673,7 @@ module helmond_oce_tb;
         continue;
       end
       if (ahb_kind != AHB_NOW) begin
-        @(posedge hclk);
+        bus_edge();
         #(hclk_drive);
       end
       if (ahb_kind == AHB_AFTER_RESET) begin
@@ -679,7 +695,7 @@ module helmond_oce_tb;
       hsize = ahb_size;
       ahb_drive_count++;
       forever begin
-        @(posedge hclk);
+        bus_edge();
         if (!hresetn) begin
           ahb_aborted = 1'b1;
           break;
@@ -710,7 +726,7 @@ module helmond_oce_tb;
         hwdata = ahb_write ? ahb_wdata : random_next(ahb_random);
         error_first = 1'b0;
         forever begin
-          @(posedge hclk);
+          bus_edge();
           if (!hresetn) begin
             ahb_aborted = 1'b1;
             break;
@@ -762,13 +778,15 @@ module helmond_oce_tb;
   bit ahb_busy = 1'b0;
 
   // no data phase of this slave in the cycle before an edge: ready and OKAY
-  always @(posedge hclk)
+  always begin
+    bus_edge();
     if (hresetn && !ahb_data_phase && !ahb_data_phase_ended && !(ahb_busy && ahb_kind == AHB_PIPE)) begin
       if (hreadyout !== 1'b1)
         fail("hreadyout low in a cycle with no data phase for this slave");
       if (hresp !== 1'b0)
         fail("hresp high in a cycle with no data phase for this slave");
     end
+  end
 
   task automatic ahb_access(int kind, bit write, logic [15:0] addr, logic [31:0] wdata, logic [2:0] size, logic [1:0] trans);
     wait (!ahb_busy);
@@ -850,7 +868,7 @@ module helmond_oce_tb;
   task automatic reset_all();
     core_rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (6) @(posedge hclk);
+    repeat (6) bus_edge();
     #(hclk_drive);
     hresetn = 1'b1;
     repeat (3) @(posedge core_clk);
@@ -896,7 +914,7 @@ module helmond_oce_tb;
     enable_cycle[lane] = ahb_address_cycle;
   endtask
 
-  task automatic start_lane(int lane, int source_mode_value, int sink_mode_value);
+  task automatic present_lane(int lane, int source_mode_value, int sink_mode_value);
     source_next[lane] = 0;
     source_limit[lane] = node_count[lane];
     source_mode[lane] = source_mode_value;
@@ -906,6 +924,10 @@ module helmond_oce_tb;
     sink_mode[lane] = sink_mode_value;
     sink_hold[lane] = 0;
     sink_armed[lane] = 1;
+  endtask
+
+  task automatic start_lane(int lane, int source_mode_value, int sink_mode_value);
+    present_lane(lane, source_mode_value, sink_mode_value);
     enable_lane(lane);
   endtask
 
@@ -1102,7 +1124,7 @@ module helmond_oce_tb;
     repeat (10) @(posedge core_clk);
 
     // release, with a lane write in the first hclk cycle after it
-    @(posedge hclk);
+    bus_edge();
     #(hclk_drive);
     core_rst_n = 1'b1;
     core_release_edges = 2;
@@ -1202,7 +1224,7 @@ module helmond_oce_tb;
             fail($sformatf("phase %0d: hreadyout %b hresp %b just after hresetn was asserted, expected 1 and 0", phase, hreadyout, hresp));
         end
       join
-      repeat (3) @(posedge hclk);
+      repeat (3) bus_edge();
 
       // an access in the first cycle after the release, with hready from another slave
       if (phase % 2 == 0 && !read_phase) begin
@@ -1594,6 +1616,146 @@ module helmond_oce_tb;
     reg_check(lane_reg(1, REG_STATUS), STATUS_RUN, "lane 1 STATUS after its sweep, waiting for nodes");
     reg_check(lane_reg(1, REG_LASER + 16'd40), 32'h0000_1357, "lane 1 LASER[10] after the refused write");
     reg_check(lane_reg(1, REG_ORIGIN_Z), 32'h0000_0ACE, "lane 1 ORIGIN_Z after the refused write");
+    reg_write(lane_reg(0, REG_CTRL), 32'h1, "lane 0 enable");
+    repeat (300) @(posedge core_clk);
+    reg_check(lane_reg(0, REG_STATUS), STATUS_RUN, "lane 0 STATUS after its sweep, waiting for nodes");
+
+    // enable cleared before any node of a slice
+    for (int k = 0; k < LANES; k++) begin
+      reg_write(lane_reg(k, REG_CTRL), 32'h0, $sformatf("lane %0d disable after its sweep with no node taken", k));
+      reg_check(lane_reg(k, REG_STATUS), STATUS_IDLE, $sformatf("lane %0d STATUS at the first read after its enable was cleared with no node taken", k));
+      reg_write(lane_reg(k, REG_ORIGIN_Z), 32'h0000_0BEE + 32'(k), $sformatf("lane %0d ORIGIN_Z write once idle again", k));
+      reg_check(lane_reg(k, REG_ORIGIN_Z), 32'h0000_0BEE + 32'(k), $sformatf("lane %0d ORIGIN_Z written once idle again", k));
+    end
+
+    // a table survives every other lane access, then codes
+    for (int k = 0; k < LANES; k++) begin
+      load_case(k, "small", k);
+      program_lane(k, 0);
+    end
+    for (int k = 0; k < LANES; k++)
+      laser_guard(k);
+    present_lane(0, SOURCE_ALWAYS, SINK_ALWAYS);
+    present_lane(1, SOURCE_RANDOM, SINK_RANDOM);
+    repeat (40) @(posedge core_clk);
+    for (int k = 0; k < LANES; k++)
+      if (source_next[k] > 1)
+        fail($sformatf("case small lane %0d: %0d nodes accepted while the lane was idle, at most the first may wait", k, source_next[k]));
+    for (int k = 0; k < LANES; k++)
+      enable_lane(k);
+    disable_lanes('1);
+    for (int k = 0; k < LANES; k++)
+      finish_lane(k);
+  endtask
+
+  // writes and reads of other lane registers, with data unlike the entry that shares their low six word-offset bits
+  task automatic laser_guard(int lane);
+    logic [15:0] entry [64];
+    logic [15:0] offsets [14];
+    logic [15:0] offset;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] data;
+    int index;
+    string what;
+
+    what = $sformatf("case %s lane %0d", lane_case[lane], lane);
+    for (int i = 0; i < 64; i++)
+      entry[i] = config_value(lane, 0, REG_LASER + 16'(4 * i), 32'h0) & 32'hFFFF;
+    offsets = '{REG_CTRL, REG_STATUS, REG_ORIGIN_XY, REG_ORIGIN_Z, REG_PARAMS, 16'h014, 16'h01C, REG_NODES,
+                REG_BINS, REG_WORDS, REG_SLICES, 16'h0FC, 16'h200, 16'h2FC};
+    foreach (offsets[i]) begin
+      offset = offsets[i];
+      index = offset[7:2];
+      value = {16'h3C96 ^ 16'(i * 16'h0111), entry[index] ^ 16'hA55A};
+
+      // the entry is read with random hwdata first
+      reg_check(lane_reg(lane, REG_LASER + 16'(4 * index)), 32'(entry[index]), $sformatf("%s LASER[%0d] before the access to %03x", what, index, offset));
+      case (offset)
+        REG_CTRL: begin
+          reg_write(lane_reg(lane, offset), value & 32'hFFFF_FFFE, $sformatf("%s CTRL write with enable 0", what));
+          reg_check(lane_reg(lane, offset), 32'h0, $sformatf("%s CTRL written with enable 0", what));
+        end
+        REG_ORIGIN_XY, REG_ORIGIN_Z, REG_PARAMS: begin
+          case (offset)
+            REG_ORIGIN_XY: mask = 32'h3FFF_3FFF;
+            REG_ORIGIN_Z: mask = 32'h0000_3FFF;
+            default: mask = 32'h00FF_0F7F;
+          endcase
+          reg_write(lane_reg(lane, offset), value, $sformatf("%s write of %03x", what, offset));
+          reg_check(lane_reg(lane, offset), value & mask, $sformatf("%s write of %03x", what, offset));
+          reg_write(lane_reg(lane, offset), config_value(lane, 0, offset, offset == REG_PARAMS ? PARAMS_RESET : 32'h0), $sformatf("%s write of %03x back to the case's value", what, offset));
+        end
+        REG_STATUS, REG_NODES, REG_BINS, REG_WORDS, REG_SLICES: begin
+          reg_error(1'b1, lane_reg(lane, offset), value, 3'd2, $sformatf("%s write to read-only %03x", what, offset));
+          reg_read(lane_reg(lane, offset), data, $sformatf("%s read of %03x", what, offset));
+        end
+        default: begin
+          reg_error(1'b1, lane_reg(lane, offset), value, 3'd2, $sformatf("%s write to unmapped %03x", what, offset));
+          reg_error(1'b0, lane_reg(lane, offset), '0, 3'd2, $sformatf("%s read of unmapped %03x", what, offset));
+        end
+      endcase
+      reg_check(lane_reg(lane, REG_LASER + 16'(4 * index)), 32'(entry[index]), $sformatf("%s LASER[%0d] after the accesses to %03x", what, index, offset));
+    end
+
+    // whole table, and the parameters the slice will use
+    for (int i = 0; i < 64; i++)
+      reg_check(lane_reg(lane, REG_LASER + 16'(4 * i)), 32'(entry[i]), $sformatf("%s LASER[%0d] after the accesses to other registers", what, i));
+    reg_check(lane_reg(lane, REG_ORIGIN_XY), config_value(lane, 0, REG_ORIGIN_XY, 32'h0), {what, " ORIGIN_XY written back"});
+    reg_check(lane_reg(lane, REG_ORIGIN_Z), config_value(lane, 0, REG_ORIGIN_Z, 32'h0), {what, " ORIGIN_Z written back"});
+    reg_check(lane_reg(lane, REG_PARAMS), config_value(lane, 0, REG_PARAMS, PARAMS_RESET), {what, " PARAMS written back"});
+  endtask
+
+  // test_mode 1 and scan_en 0 with hclk stopped, so core_clk clocks the slave as well
+  task automatic run_capture();
+    logic [31:0] origin_xy;
+    logic [31:0] origin_z;
+    logic [31:0] params;
+    logic [31:0] laser;
+
+    reg_check(ADDR_ID, ID_VALUE, "capture ID");
+    if (ahb_waits != 1)
+      fail($sformatf("capture ID read took %0d wait states, expected 1", ahb_waits));
+    reg_check(ADDR_LANES, LANES, "capture LANES");
+    for (int k = 0; k < LANES; k++)
+      check_reset_values(k, "capture reset value");
+
+    // lane registers written and read back
+    for (int k = 0; k < LANES; k++) begin
+      origin_xy = 32'h5A5A_A5A5 ^ 32'(k * 32'h1111_1111);
+      origin_z = 32'hC3C3_3C3C ^ 32'(k * 32'h0101_0101);
+      params = 32'h96A5_5A69 ^ 32'(k * 32'h1010_1010);
+      reg_write(lane_reg(k, REG_ORIGIN_XY), origin_xy, $sformatf("capture lane %0d ORIGIN_XY", k));
+      reg_write(lane_reg(k, REG_ORIGIN_Z), origin_z, $sformatf("capture lane %0d ORIGIN_Z", k));
+      reg_write(lane_reg(k, REG_PARAMS), params, $sformatf("capture lane %0d PARAMS", k));
+      reg_write(lane_reg(k, REG_CTRL), 32'hFFFF_FFFE, $sformatf("capture lane %0d CTRL", k));
+      for (int i = 0; i < 64; i += 21) begin
+        laser = 32'h1234_8765 ^ 32'(i * 32'h0001_0203) ^ 32'(k << 12);
+        reg_write(lane_reg(k, REG_LASER + 16'(4 * i)), laser, $sformatf("capture lane %0d LASER[%0d]", k, i));
+      end
+      reg_check(lane_reg(k, REG_ORIGIN_XY), origin_xy & 32'h3FFF_3FFF, $sformatf("capture lane %0d ORIGIN_XY", k));
+      reg_check(lane_reg(k, REG_ORIGIN_Z), origin_z & 32'h0000_3FFF, $sformatf("capture lane %0d ORIGIN_Z", k));
+      reg_check(lane_reg(k, REG_PARAMS), params & 32'h00FF_0F7F, $sformatf("capture lane %0d PARAMS", k));
+      reg_check(lane_reg(k, REG_CTRL), 32'h0, $sformatf("capture lane %0d CTRL", k));
+      for (int i = 0; i < 64; i += 21) begin
+        laser = 32'h1234_8765 ^ 32'(i * 32'h0001_0203) ^ 32'(k << 12);
+        reg_check(lane_reg(k, REG_LASER + 16'(4 * i)), laser & 32'h0000_FFFF, $sformatf("capture lane %0d LASER[%0d]", k, i));
+      end
+      reg_check(lane_reg(k, REG_STATUS), STATUS_IDLE, $sformatf("capture lane %0d STATUS", k));
+    end
+    reg_error(1'b1, lane_reg(LANES, REG_ORIGIN_XY), 32'h0123_4567, 3'd2, $sformatf("capture lane %0d ORIGIN_XY write", LANES));
+    reg_check(ADDR_ID, ID_VALUE, "capture ID after the lane registers");
+
+    // the small case on every lane
+    for (int k = 0; k < LANES; k++) begin
+      load_case(k, "small", k);
+      program_lane(k, 0);
+    end
+    start_lane(0, SOURCE_ALWAYS, SINK_ALWAYS);
+    start_lane(1, SOURCE_RANDOM, SINK_RANDOM);
+    disable_lanes('1);
+    for (int k = 0; k < LANES; k++)
+      finish_lane(k);
   endtask
 
   initial begin : main
@@ -1610,7 +1772,12 @@ module helmond_oce_tb;
       source_random[k] = 32'h1234_5678 ^ (seed * 32'h9E37_79B9) ^ k;
       sink_random[k] = 32'h8765_4321 ^ (seed * 32'h85EB_CA6B) ^ (k << 8);
     end
-    $display("test %s seed %0d, core_clk %0.4f ns, hclk %0.4f ns", test, seed, core_period, hclk_period);
+    if (capture_mode) begin
+      test_mode = 1'b1;
+      $display("test %s seed %0d, test_mode 1, scan_en 0, core_clk %0.4f ns, hclk stopped", test, seed, core_period);
+    end else begin
+      $display("test %s seed %0d, core_clk %0.4f ns, hclk %0.4f ns", test, seed, core_period, hclk_period);
+    end
 
     reset_all();
     case (test)
@@ -1624,6 +1791,7 @@ module helmond_oce_tb;
       "reload": run_reload();
       "ahb_errors": run_ahb_errors();
       "direct_shallow": run_case("direct_shallow", SINK_ALWAYS, SINK_BURSTY);
+      "capture": run_capture();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge core_clk);
