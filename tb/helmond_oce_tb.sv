@@ -49,10 +49,12 @@ module helmond_oce_tb;
   // stream patterns
   localparam int SOURCE_ALWAYS = 0;
   localparam int SOURCE_RANDOM = 1;
+  localparam int SOURCE_SPARSE = 2;
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_BURSTY = 2;
   localparam int SINK_SPARSE = 3;
+  localparam int SINK_SLOW = 4;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -465,6 +467,8 @@ module helmond_oce_tb;
         next_valid = 1'b0;
       else if (source_mode[k] == SOURCE_RANDOM)
         next_valid = random_next(source_random[k]) % 8 < 5;
+      else if (source_mode[k] == SOURCE_SPARSE)
+        next_valid = random_next(source_random[k]) % 16 == 0;
       else
         next_valid = 1'b1;
       if (next_valid)
@@ -496,6 +500,7 @@ module helmond_oce_tb;
       case (sink_mode[k])
         SINK_RANDOM: next_ready = random_next(sink_random[k]) % 2 == 0;
         SINK_SPARSE: next_ready = random_next(sink_random[k]) % 8 == 0;
+        SINK_SLOW: next_ready = random_next(sink_random[k]) % 128 == 0;
         SINK_BURSTY: begin
           if (stretch == 0) begin
             stretch_ready = !stretch_ready;
@@ -1282,7 +1287,7 @@ module helmond_oce_tb;
       finish_lane(k);
   endtask
 
-  task automatic run_case(string name, int sink_first, int sink_second);
+  task automatic run_case(string name, int sink_first, int sink_second, bit starved = 1'b0);
     for (int k = 0; k < LANES; k++)
       load_case(k, name, 0);
     for (int k = 0; k < LANES; k++)
@@ -1303,6 +1308,14 @@ module helmond_oce_tb;
         start_lane(1, SOURCE_RANDOM, SINK_RANDOM);
         disable_in_flight(1);
         finish_lane(1);
+
+        // One node in about 16 cycles against one word in about 128 brings backpressure while the
+        // lane waits for its next node, so the coder also stops on the last bin that it holds.
+        if (starved) begin
+          code_again(1, SOURCE_SPARSE, SINK_SLOW);
+          disable_in_flight(1);
+          finish_lane(1);
+        end
       end
     join
   endtask
@@ -1786,7 +1799,7 @@ module helmond_oce_tb;
       "hclk_reset": run_hclk_reset();
       "carry": run_case("carry", SINK_BURSTY, SINK_SPARSE);
       "back_to_back": run_back_to_back();
-      "siblings": run_case("siblings", SINK_ALWAYS, SINK_RANDOM);
+      "siblings": run_case("siblings", SINK_ALWAYS, SINK_RANDOM, 1'b1);
       "ctx_reuse": run_case("ctx_reuse", SINK_ALWAYS, SINK_RANDOM);
       "reload": run_reload();
       "ahb_errors": run_ahb_errors();
