@@ -17,6 +17,8 @@ PLAIN_FLOP = re.compile(r"^DFF(H|L)Q(N)?x\d_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_(L|R|SL)$")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
+# The lane fills its strip of the top's floorplan, and its utilization counts over that strip.
+# The top counts the cells of both levels and all memories over its own core.
 LEVELS = {
     "oce_lane": {
         "top_layer": "M6",
@@ -24,6 +26,9 @@ LEVELS = {
         "middle": ["core_clk"],
         "west_end": [],
         "chains": 12,
+        "utilization": (59.4, 4.0, "die"),
+        "die": (108.0, 71.82),
+        "ratio": None,
     },
     "helmond_oce": {
         "top_layer": "M7",
@@ -31,9 +36,13 @@ LEVELS = {
         "middle": [],
         "west_end": ["core_clk", "hclk", "scan_clk_*", "core_rst_n", "hresetn"],
         "chains": 24,
+        "utilization": (53.0, 4.0, "core"),
+        "die": None,
+        "ratio": 1.4,
     },
 }
-UTILIZATION = (53.0, 5.0)
+RATIO_TOLERANCE = 0.01
+ROW_UM = 0.27
 CHANNEL_UM = 5.0
 LENGTH_SPREAD = 0.05
 
@@ -188,7 +197,7 @@ def cell_area(design, masters):
                if c["master"] in masters and not c["master"].startswith(("FILLER", "DECAP")))
 
 
-def check_utilization(report, design, masters, core, inner):
+def check_utilization(report, level, design, masters, core, inner):
     area = 0.0
     missing = set()
     for component in design["components"].values():
@@ -203,12 +212,42 @@ def check_utilization(report, design, masters, core, inner):
             continue
         width, height = masters[master]["size"]
         area += width * height
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    percent = 100.0 * area / core_area
-    target, band = UTILIZATION
+    target, band, basis = level["utilization"]
+    box = design["die"] if basis == "die" else core
+    basis_area = (box[2] - box[0]) * (box[3] - box[1])
+    percent = 100.0 * area / basis_area
     report.item("masters", not missing, f"{len(missing)} without a LEF size {sorted(missing)[:4]}")
     report.item("utilization", abs(percent - target) <= band,
-                f"{percent:.1f}% of the {core_area:.0f} um2 core, target {target:.0f} +- {band:.0f}%")
+                f"{percent:.1f}% ({area:.0f} um2 over the {basis_area:.0f} um2 {basis}), "
+                f"target {target} +- {band}%")
+
+
+def check_outline(report, level, settings, design, core):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    problems = []
+    configured = [float(v) for v in settings.get("DIE_AREA", "").split()]
+    if len(configured) != 4 or any(abs(a - b) > 0.001 for a, b in zip(configured, die)):
+        problems.append(f"DIE_AREA {configured} differs from the design's {die}")
+    if level["die"]:
+        wanted = level["die"]
+        if abs(width - wanted[0]) > 0.001 or abs(height - wanted[1]) > 0.001:
+            problems.append(f"outline {width:.3f} x {height:.3f} um, planned {wanted[0]} x {wanted[1]} um")
+        inset = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+        if any(abs(a - b) > 0.001 for a, b in zip(inset, [0.0, ROW_UM, 0.0, ROW_UM])):
+            problems.append(f"core inset {inset}, one row at the south and north edges only")
+    if level["ratio"]:
+        core_width, core_height = core[2] - core[0], core[3] - core[1]
+        ratio = core_height / core_width
+        if abs(ratio / level["ratio"] - 1) > RATIO_TOLERANCE:
+            problems.append(f"core {core_width:.3f} x {core_height:.3f} um is {ratio:.3f}:1, "
+                            f"planned {level['ratio']}:1 taller than wide")
+        margins = [core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]]
+        if max(margins) - min(margins) > 0.001:
+            problems.append(f"die margins {margins} differ between the edges")
+    report.item("outline", not problems,
+                "; ".join(problems) or f"die {width:.3f} x {height:.3f} um, core "
+                f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um")
 
 
 def check_memories(report, settings, design, masters):
@@ -421,7 +460,8 @@ def main():
     report = Report()
     print(f"{settings['DESIGN_NAME']} from {args.design}")
     check_layers(report, settings, level, design)
-    check_utilization(report, design, masters, core, inner)
+    check_outline(report, level, settings, design, core)
+    check_utilization(report, level, design, masters, core, inner)
     check_memories(report, settings, design, masters)
     check_pins(report, level, design)
     check_scan(report, level, design, masters, args.require_chains)

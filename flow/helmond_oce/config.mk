@@ -33,10 +33,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/oce_lane_fast.lib
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/oce_lane.lef
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: two lanes stacked over the shared strip, port buffer columns on both sides,
-# 1.41:1 with the lane outline of the first synthesis
-export DIE_AREA = 0 0 122.85 172.8
-export CORE_AREA = 0 0.27 122.85 172.53
+# floorplan
+# The core of 114 x 160 um is set from the measured lane and the planned shared logic at 53%,
+# 1.4:1 taller than wide, with a margin of four rows all round. Rows take 2111 sites by 592
+# rows of it, 113.994 x 159.84 um.
+export DIE_AREA = 0 0 116.16 162.16
+export CORE_AREA = 1.08 1.08 115.08 161.08
 export FOOTPRINT_TCL = $(OCE_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(OCE_ROOT)/flow/scripts/post_floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -46,6 +48,7 @@ export PDN_TCL = $(OCE_ROOT)/flow/scripts/top_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/post_detail_place.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -32,12 +32,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The outline holds the synthesized cells, their scan flops and the four memories at 53%, in
-# the shape that keeps the top at 1.4:1 with two lanes stacked. Rows stop one row short of
-# the south and north edges, so that no rail lies on the outline and loses its vias, while the
-# memories stand on the south edge with their pins on M4 tracks.
-export DIE_AREA = 0 0 116.802 77.76
-export CORE_AREA = 0 0.27 116.802 77.49
+# The outline is the lane strip of the top's floorplan, 2000 sites by 266 rows. Rows stop one
+# row short of the south and north edges, so that no rail lies on the outline and loses its
+# vias, while the memories stand on the south edge with their pins on M4 tracks.
+export DIE_AREA = 0 0 108 71.82
+export CORE_AREA = 0 0.27 108 71.55
 export FOOTPRINT_TCL = $(OCE_ROOT)/flow/scripts/lane_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(OCE_ROOT)/flow/scripts/post_floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -47,6 +46,7 @@ export PDN_TCL = $(OCE_ROOT)/flow/scripts/lane_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/post_detail_place.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

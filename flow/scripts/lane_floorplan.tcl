@@ -40,16 +40,16 @@ set stream_to [expr {$lane_height - 4.0}]
 place_edge_pins [concat [port_names {node_valid node_ready}] [port_names node_data*]] M4 west $stream_from $stream_to
 place_edge_pins [concat [port_names {code_valid code_ready code_last}] [port_names code_bytes*] [port_names code_data*]] M4 east $stream_from $stream_to
 
-# South edge. The M5 straps of the power grid repeat every 5.4 um from 0.3 um, so pins keep
+# South edge. The M5 straps of the power grid repeat every 5.4 um from 1.644 um, so pins keep
 # out of that band. Register port at the west end under the laser table, both clocks and the
 # reset in the central channel, scan at the east end, all clear of the memories.
-set straps {{5.4 0.20 0.70}}
+set straps {{5.4 1.54 2.06}}
 set register_pins [concat [port_names {cfg_valid cfg_write}] [port_names cfg_addr*] [port_names cfg_wdata*] \
                      [port_names {sts_valid sts_error}] [port_names sts_rdata*]]
 place_edge_pins $register_pins M5 south 1.0 [expr {$planar_west - $keepout - $channel - 1.0}] $straps
 place_edge_pins {core_clk} M5 south [expr {$middle - 0.1}] [expr {$middle + 0.1}] $straps
 place_edge_pins {array_clk} M5 south [expr {$middle - 2.1}] [expr {$middle - 1.9}] $straps
-place_edge_pins {core_rst_n} M5 south [expr {$middle + 1.9}] [expr {$middle + 2.1}] $straps
+place_edge_pins {core_rst_n} M5 south [expr {$middle + 2.4}] [expr {$middle + 2.6}] $straps
 set scan_pins [concat [port_names scan_en] [port_names scan_in*] [port_names scan_out*]]
 place_edge_pins $scan_pins M5 south [expr {$store_east + $keepout + 1.0}] [expr {$lane_width - 1.0}] $straps
 

@@ -9,19 +9,29 @@ set top_width [expr {[$die xMax] / double($dbu)}]
 set lanes [instances_of oce_lane]
 set lane_count [llength $lanes]
 set lane_height [expr {[[[lindex $lanes 0] getMaster] getHeight] / double($dbu)}]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set core_north [expr {[$core yMax] / double($dbu)}]
 
-# Lanes are stacked from south to north over the shared strip, with a channel under each
-# northern lane for its clock trunks and south-edge buses. Each lane origin sits on a multiple of
-# 2.16 um, where the rows (0.27 um) and the M4 tracks of the lane's pins (0.048 um) meet,
-# and 3.024 um in from the west edge, which holds the port buffers.
-set strip [expr {ceil(12.0 / 2.16) * 2.16}]
-set pitch [expr {ceil(($lane_height + 4.0) / 2.16) * 2.16}]
-set column 3.024
+# Lanes are stacked from south to north over a 12 um shared strip, with a 4 um channel under
+# each northern lane for its clock trunks and south-edge buses, and a 3 um column of port
+# buffers on the west and east. Each lane origin sits on the nearest multiple of 2.16 um, where
+# the rows (0.27 um) and the M4 tracks of the lane's west and east pins (0.048 um) meet, and
+# its west edge on an M5 track for its south pins.
+set strip 12.0
+set channel 4.0
+set column [snap [expr {$core_west + 3.0}] 0.048]
 set lane_bottoms {}
+set bottom [expr {$core_south + $strip}]
 for {set index 0} {$index < $lane_count} {incr index} {
-  set bottom [expr {$strip + $index * $pitch}]
+  set bottom [snap $bottom 2.16]
+  if {$bottom + $lane_height > $core_north} {
+    error "lane $index ends at [expr {$bottom + $lane_height}] um, above the core at $core_north um"
+  }
   place_block [lindex $lanes $index] $column $bottom R0
   lappend lane_bottoms $bottom
+  set bottom [expr {$bottom + $lane_height + $channel}]
 }
 
 # Node and code streams on the west and east edges, each lane's group beside its lane and on

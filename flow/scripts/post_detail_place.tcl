@@ -1,0 +1,2 @@
+# buffers from placement repair come without supply connections
+global_connect

@@ -1,0 +1,103 @@
+====
+Runs
+====
+
+Every run below stopped after detailed placement, with ideal clocks and parasitics estimated from placement, so no run has a global-route overflow or a DRC count yet.
+Slack is setup at SS (``slow``) and hold at FF (``fast``), from the flow's own SDC.
+Area counts standard cells and memories, and at the top only the top's own cells.
+Utilization counts as the floorplan check does: the lane over its outline, and the top with the cells and memories of both lanes over its core.
+A timing figure that passes through a memory rests on its typical view with 10% derate, and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - outline (um)
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - area (um2)
+     - cells
+     - utilization
+   * - :doc:`lane-first <lane_first>`
+     - ``oce_lane``
+     - before c380082
+     - 149.58 x 66.15
+     - placed
+     - -295.5
+     - -66,664.7
+     - -7.2
+     - 4,943
+     - not kept
+     - 50%
+   * - :doc:`lane-53 <lane_53>`
+     - ``oce_lane``
+     - c380082
+     - 116.802 x 77.76
+     - placed
+     - +47.1
+     - 0
+     - -7.4
+     - 4,788
+     - 24,774
+     - 53.1% (core)
+   * - :doc:`top-interim <top_interim>`
+     - ``helmond_oce``
+     - c380082
+     - 122.85 x 172.8
+     - placed, lane-53 views
+     - -162.1
+     - -323.8
+     - -324.5
+     - 236
+     - 3,862
+     - not measured
+   * - :doc:`lane-strip-1 <lane_strip_1>`
+     - ``oce_lane``
+     - c380082
+     - 108 x 71.82
+     - placed, gate failed
+     - +84.2
+     - 0
+     - -5.7
+     - 4,786
+     - 24,691
+     - 61.7%
+   * - :doc:`lane-strip-2 <lane_strip_2>`
+     - ``oce_lane``
+     - c380082
+     - 108 x 71.82
+     - placed
+     - +31.0
+     - 0
+     - -5.4
+     - 4,787
+     - 24,699
+     - 61.7%
+   * - top-strip-0 (:doc:`top_strip`)
+     - ``helmond_oce``
+     - c380082
+     - 116.16 x 162.16
+     - placed, lane-strip-1 views
+     - +202.3
+     - 0
+     - +10.0
+     - 231
+     - 3,679
+     - not measured
+   * - :doc:`top-strip <top_strip>`
+     - ``helmond_oce``
+     - c380082
+     - 116.16 x 162.16
+     - placed, lane-strip-2 views
+     - +205.8
+     - 0
+     - +9.8
+     - 231
+     - 3,679
+     - 53.8%
+
+Hold is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.
