@@ -296,6 +296,11 @@ The stack is 12 + 2 x 71.82 + 4 = 159.64 um tall and leaves 0.36 um free along t
 A lane strip is 108 x 71.82 = 7,756.6 um2 and holds the lane's 4,604.4 um2 of cells and SRAMs, which is 59.4%.
 The 2,727 um2 of the core outside the lanes holds the 450 um2 of shared logic and the port buffers, multiplexers, latches and trunk repeaters, and the core as a whole comes to 53.0%.
 
+As placed (run top-strip in the run records), lane 0 stands 11.88 um above the core's south edge and lane 1 3.78 um above lane 0, the multiples of 2.16 um nearest the 12 um strip and the 4 um channel, because rows and the lanes' pin tracks meet on that grid.
+The core's rows come to 113.994 x 159.84 um (1.402:1).
+The placed lane fills 61.7% of its strip, against 59.4% planned, because the scan flops and the placement buffers add about 180 um2.
+The lane's M5 straps start 1.644 um from its west edge, which lines them up with the top's straps and reaches the rails east of the context store, so ``core_rst_n`` stands 2.5 um east of the middle of the south edge.
+
 The node stream enters every lane from the west and the code stream leaves at the east.
 The top routes the ``cfg_*``, ``sts_*`` and scan buses of lane 1 north over lane 0 on M7 and drops them into the channel south of lane 1.
 
@@ -470,6 +475,7 @@ Port budgets
 
 Every budget counts from the mean clock arrival at the registers of the level where it is set (DR-16).
 The top sees a lane through the lane's timing model, and flat timing of the top with the two lanes checks the sum.
+The lane's timing views are written with a clock of its own on each clock pin, so that every port is timed against the pin whose registers it reaches, and views written before the lane's tree is built carry no clock tree delay.
 
 .. list-table::
    :header-rows: 1
