@@ -1437,6 +1437,7 @@ module helmond_oce_tb;
 
   task automatic run_ahb_errors();
     logic [15:0] unmapped [12];
+    logic [31:0] status;
 
     // reset values
     reg_check(ADDR_ID, ID_VALUE, "ID");
@@ -1656,6 +1657,36 @@ module helmond_oce_tb;
         fail($sformatf("case small lane %0d: %0d nodes accepted while the lane was idle, at most the first may wait", k, source_next[k]));
     for (int k = 0; k < LANES; k++)
       enable_lane(k);
+    disable_lanes('1);
+    for (int k = 0; k < LANES; k++)
+      finish_lane(k);
+
+    // enable cleared in the sweep, after a slice has used the buffers
+    for (int k = 0; k < LANES; k++) begin
+      enable_lane(k);
+      status = STATUS_IDLE;
+      for (int tries = 0; tries < 4 && status != STATUS_SWEEP; tries++) begin
+        reg_read(lane_reg(k, REG_STATUS), status, $sformatf("lane %0d STATUS after its enable", k));
+        if (status != STATUS_SWEEP && status != STATUS_IDLE)
+          fail($sformatf("lane %0d: STATUS %08x after its enable with no node presented, expected idle (1) or sweep (2)", k, status));
+      end
+      if (status != STATUS_SWEEP)
+        fail($sformatf("lane %0d: STATUS never read sweep after its enable", k));
+      reg_write(lane_reg(k, REG_CTRL), 32'h0, $sformatf("lane %0d disable in its sweep", k));
+
+      // The write must have reached the lane before its sweep could have ended, or the check proves nothing.
+      if (cycle - enable_cycle[k] >= longint'(SWEEP_CYCLES))
+        fail($sformatf("bench: lane %0d disable completed %0d cycles after the enable, when the sweep may have ended", k, cycle - enable_cycle[k]));
+      $display("ahb_errors: lane %0d enable cleared by %0d cycles after its enable write", k, cycle - enable_cycle[k]);
+      reg_check(lane_reg(k, REG_STATUS), STATUS_IDLE, $sformatf("lane %0d STATUS at the first read after its enable was cleared in the sweep", k));
+      reg_write(lane_reg(k, REG_ORIGIN_Z), 32'h0000_1ACE + 32'(k), $sformatf("lane %0d ORIGIN_Z write after its sweep was cut short", k));
+      reg_check(lane_reg(k, REG_ORIGIN_Z), 32'h0000_1ACE + 32'(k), $sformatf("lane %0d ORIGIN_Z written after its sweep was cut short", k));
+      program_lane(k, 0);
+    end
+
+    // the next enable sweeps in full and codes the slice again
+    code_again(0, SOURCE_ALWAYS, SINK_ALWAYS);
+    code_again(1, SOURCE_RANDOM, SINK_RANDOM);
     disable_lanes('1);
     for (int k = 0; k < LANES; k++)
       finish_lane(k);
