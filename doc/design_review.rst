@@ -30,12 +30,12 @@ Bench runs are named by their ``+test`` argument.
      - Under backpressure a carry run held in the output FIFO overflows it when it resolves, or deadlocks the lane when the resolving bin is never coded.
      - serious
      - A valid/ready bin queue lets the coder stall on any bin. The packer keeps the run as a count, and its almost-full flag reserves two items for each bin in flight plus the flush.
-     - ``+test=backpressure``, with direct-coded points whose low bits are all ones
+     - ``+test=carry``, with direct-coded points whose low bits are all ones
    * - DR-4
      - Writes to an enabled lane got ERROR, so the enable itself could not be cleared, and only a core reset of every lane stopped a lane.
      - serious
      - The control register is writable at any time. Clearing the enable stops the lane at its slice end and sets ``STATUS.idle``, and only parameter and table writes to a lane that is not idle get ERROR.
-     - ``+test=disable_reload``
+     - ``+test=reload``
    * - DR-5
      - With inputs always valid, the next slice's first node arrives while the last write-back is pending, and the sweep either fights it for the port or lets an old entry survive.
      - serious
@@ -50,7 +50,7 @@ Bench runs are named by their ``+test`` argument.
      - A bridge write whose request has crossed is performed after a reset of ``hclk`` alone has cleared the held address and data, so 0 is written to lane register 0.
      - serious
      - The held address, lane select and data registers have no reset. Only the request and acknowledge flags are reset.
-     - ``+test=ahb_reset``, with ``hresetn`` at several phases of a bridge write and the parameters read back
+     - ``+test=hclk_reset``, with ``hresetn`` at several phases of a bridge write and the parameters read back
    * - DR-8
      - A core reset after a request has crossed clears the acknowledge, and the core side then repeats a write that was answered with ERROR.
      - serious
@@ -60,7 +60,7 @@ Bench runs are named by their ``+test`` argument.
      - ``node_ready`` and ``code_valid`` come from registers, so at the edge where a synchronous reset takes effect a node is accepted and a word delivered, and both are lost.
      - serious
      - Both are forced low by the asynchronously asserted core reset. The AHB-Lite side is as fixed in DR-26.
-     - ``+test=core_reset`` and ``+test=ahb_reset``, each in mid-traffic with an access in the first cycle after the reset
+     - ``+test=core_reset`` and ``+test=hclk_reset``, each in mid-traffic with an access in the first cycle after the reset
    * - DR-10
      - ``scan_en`` was held by case analysis in every mode, so its paths to scan flops, clock gates, SRAM wrappers and multiplexer selects were never timed, and the lane's views had no arc on it.
      - serious
@@ -105,7 +105,7 @@ Bench runs are named by their ``+test`` argument.
      - A register behind a clock gate that is closed during reset never sees an edge and misses its reset.
      - minor
      - The gate wrapper opens the gate while its domain is in reset.
-     - the four-state Icarus run
+     - the four-state Icarus run (``scripts/four_state.sh``), which fails on a gate wrapper that stays closed in reset
    * - DR-19
      - At 50% duty some shift clock is always high, so changing ``scan_en`` while they run cuts a pulse in a clock multiplexer.
      - minor
@@ -145,9 +145,9 @@ Bench runs are named by their ``+test`` argument.
      - When another slave drives ``hready``, the first access after ``hresetn`` is lost. The slave's registers were still held by the release synchronizer, a low ``hreadyout`` cannot extend the address phase of a transfer not yet selected, and AHB-Lite requires ``hreadyout`` high in reset.
      - serious
      - The address-phase capture and pending flag are reset by ``hresetn`` directly, which AHB-Lite releases synchronously, and ``hreadyout`` is high in reset.
-     - ``+test=ahb_reset``, with ``hresetn`` alone, an access in the first cycle after it and an independent ``hready``
+     - ``+test=hclk_reset``, with ``hresetn`` alone, an access in the first cycle after it and an independent ``hready``
    * - DR-27
      - Nodes of a new slice prefetched before the lane goes idle keep laser indices from the old table after a reload.
      - serious
      - A new slice's first word waits undecoded until the previous slice has drained, the enable is set and the sweep is done.
-     - ``+test=disable_reload``, reloading the table with the next slice's word waiting
+     - ``+test=reload``, reloading the table with the next slice's word waiting
