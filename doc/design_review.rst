@@ -97,7 +97,7 @@ Bench runs are named by their ``+test`` argument.
      - Every budget counts from the mean clock arrival at its level's registers, and flat timing checks the sum.
      - the flat timing script
    * - DR-17
-     - All top segments shift on ``scan_clk_0``, so group 0 carries lane 0's ``core_clk`` flops and the shared registers, about 3,140 flops against 2,840 in group 1 and 2,770 in group 2, or 11 to 13% more.
+     - All top segments shift on ``scan_clk_0``, so group 0 carries lane 0's ``core_clk`` flops and the shared registers, 3,047 flops against 2,854 in group 1 and 2,752 in group 2, or 7 to 11% more.
      - minor
      - None, because no limit is broken and the stagger still spreads the edges.
      - the shift-workload IR and power run, reported by group

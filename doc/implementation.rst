@@ -192,10 +192,11 @@ A latch transparent while the launching clock is low would fail on group 2.
 The chain definition counts flops only.
 The ASAP7 scan flop has only a QN output and every stage inverts, which the chain definition states for each chain.
 
-The first synthesis of the lane gave 4,230 flops.
-The laser table holds 1,024 of them and the output FIFO 363, so the ``array_clk`` pin takes 1,387 flops, about a third of the lane, and the ``core_clk`` pin 2,843.
-The shared part is planned at 300 flops.
-All 24 chains then hold (2 x 4,230 + 300) / 24 = 365 flops each, and the top segments are sized to make up the difference.
+The lane holds 4,230 flops.
+The laser table and the output FIFO put 1,376 of them on the ``array_clk`` pin, about a third, and the ``core_clk`` pin takes 2,854.
+The shared part holds 193 flops.
+All 24 chains then hold (2 x 4,230 + 193) / 24 = 360.5 flops each, and the top segments are sized to make up the difference.
+The figures below are those of the stitched placement (run scan-stitch in the run records).
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -207,17 +208,16 @@ All 24 chains then hold (2 x 4,230 + 300) / 24 = 365 flops each, and the top seg
      - chain
    * - 0 to 15
      - ``core_clk``
-     - 2,843 / 8 = 355.4
-     - about 10
-     - about 365
+     - 356 or 357
+     - 3 to 5
+     - 360 or 361
    * - 16 to 23
      - ``array_clk``
-     - 1,387 / 4 = 346.8
-     - about 18
-     - about 365
+     - 344
+     - 16 or 17
+     - 360 or 361
 
-The segments hold 16 x 9.625 + 8 x 18.25 = 154 + 146 = 300 flops.
-Lane chains of one pin differ by at most one flop, and their segments take up that flop too, so every group has 8 chains of equal length, well within 5% of each other.
+Every chain is 360 or 361 flops long, well within 5% of each other, and 16 lockup latches stand where chains 8 to 23 enter their segments.
 
 Each shift clock drives the flops of its own group's lane chains, and ``scan_clk_0`` drives every top segment as well.
 
@@ -227,13 +227,13 @@ Each shift clock drives the flops of its own group's lane chains, and ``scan_clk
    * - clock
      - flops
    * - ``scan_clk_0``
-     - 2,843 (lane 0, ``core_clk`` pin) + 300 (shared) = 3,143
+     - 2,854 (lane 0, ``core_clk`` pin) + 193 (shared) = 3,047
    * - ``scan_clk_1``
-     - 2,843 (lane 1, ``core_clk`` pin)
+     - 2,854 (lane 1, ``core_clk`` pin)
    * - ``scan_clk_2``
-     - 2 x 1,387 = 2,774 (both ``array_clk`` pins)
+     - 2 x 1,376 = 2,752 (both ``array_clk`` pins)
 
-Group 0 carries about 11% more flops than group 1 and 13% more than group 2.
+Group 0 carries about 7% more flops than group 1 and 11% more than group 2.
 This breaks no limit, and the stagger still spreads the edges (DR-17).
 
 Floorplan

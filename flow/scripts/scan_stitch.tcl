@@ -1,0 +1,53 @@
+source $::env(OCE_ROOT)/flow/scripts/scan_procs.tcl
+
+set block [ord::get_db_block]
+set design [$block getName]
+
+# flops by clock pin
+set groups [dict create core_clk {} array_clk {}]
+foreach flop [scan_flops $block] {
+  set root [clock_root [$flop findITerm CLK]]
+  if {![dict exists $groups $root]} {
+    error "[$flop getName] is clocked from $root, which is neither lane clock pin"
+  }
+  dict lappend groups $root $flop
+}
+
+# Chains 0 to 7 take the core_clk pin and 8 to 11 the array_clk pin. Bins are four rows
+# high, a few flops in each half slab.
+set bin [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set synchronizer {_sync/meta}
+set chains {}
+foreach {clock count} {core_clk 8 array_clk 4} {
+  foreach chain [order_chains [dict get $groups $clock] $count $bin] {
+    lappend chains [list $clock [keep_off_end $chain $synchronizer]]
+  }
+}
+
+# stitch
+set index 0
+foreach item $chains {
+  lassign $item clock chain
+  set last [stitch $block [port_net $block scan_in\[$index\]] $chain]
+  move_loads [port_net $block scan_out\[$index\]] $last
+  incr index
+}
+
+# chain definition
+if {[info exists ::env(SCAN_CHAINS)]} {
+  set path $::env(SCAN_CHAINS)
+} else {
+  set path $::env(RESULTS_DIR)/$design.chains
+}
+set file [open $path w]
+puts $file "design $design"
+puts $file "inversion every stage"
+set index 0
+foreach item $chains {
+  lassign $item clock chain
+  write_chain $file $index scan_in\[$index\] scan_out\[$index\] $clock [lmap flop $chain {$flop getName}]
+  utl::info FLW 911 "Chain $index on $clock: [llength $chain] flops."
+  incr index
+}
+close $file
+utl::info FLW 912 "Stitched $index chains, definition in $path."
