@@ -15,6 +15,11 @@ MEMORIES = ("fakeram7_256x32", "fakeregfile_128x64")
 SCAN_FLOP = re.compile(r"^SDFHx\d_ASAP7_75t_(L|R|SL)$")
 PLAIN_FLOP = re.compile(r"^DFF(H|L)Q(N)?x\d_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_(L|R|SL)$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(L|R|SL)$")
+LATCH = re.compile(r"^DLLx\d_ASAP7_75t_(L|R|SL)$")
+GATE = re.compile(r"^AND\d\w*_ASAP7_75t_(L|R|SL)$")
+SCAN_PIN = re.compile(r"^scan_in\[(\d+)\]$")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 # The lane fills its strip of the top's floorplan, and its utilization counts over that strip.
@@ -26,6 +31,8 @@ LEVELS = {
         "middle": ["core_clk"],
         "west_end": [],
         "chains": 12,
+        "chain_clocks": [("core_clk", 8), ("array_clk", 4)],
+        "lockup": False,
         "utilization": (59.4, 4.0, "die"),
         "die": (108.0, 71.82),
         "ratio": None,
@@ -36,6 +43,8 @@ LEVELS = {
         "middle": [],
         "west_end": ["core_clk", "hclk", "scan_clk_*", "core_rst_n", "hresetn"],
         "chains": 24,
+        "chain_clocks": [("scan_clk_0", 8), ("scan_clk_1", 8), ("scan_clk_2", 8)],
+        "lockup": True,
         "utilization": (53.0, 4.0, "core"),
         "die": None,
         "ratio": 1.4,
@@ -127,7 +136,9 @@ def read_def(path):
             continue
         layer = re.search(r"\+ LAYER (\S+)", entry)
         placed = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        direction = re.search(r"\+ DIRECTION (\S+)", entry)
         pins[name.group(1)] = {
+            "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
             "x": int(placed.group(2)) / units if placed else None,
             "y": int(placed.group(3)) / units if placed else None,
@@ -142,7 +153,8 @@ def read_def(path):
             continue
         nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
         wires += [(name.group(1), layer) for layer in re.findall(r"(?:ROUTED|NEW) (M\d)", entry)]
-    return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+    name = re.search(r"^DESIGN (\S+)", text, re.M).group(1)
+    return {"name": name, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
             "wires": wires}
 
 
@@ -340,81 +352,275 @@ def drivers_and_loads(design, masters):
     return driver, loads
 
 
-def check_scan(report, level, design, masters, require_chains):
+class Netlist:
+    def __init__(self, design, masters):
+        self.components = design["components"]
+        self.pins = design["pins"]
+        self.masters = masters
+        self.pin_net = {}
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                self.pin_net[(instance, pin)] = net
+        self.driver, self.loads = drivers_and_loads(design, masters)
+
+    def master(self, instance):
+        return self.components[instance]["master"]
+
+    def inputs(self, instance):
+        pins = self.masters.get(self.master(instance), {"pins": {}})["pins"]
+        return [pin for pin, direction in pins.items() if direction == "INPUT"]
+
+    def source(self, net):
+        seen = 0
+        while net in self.driver and self.driver[net][0] != "PIN" and seen < 64:
+            instance = self.driver[net][0]
+            if not BUFFER.match(self.master(instance)):
+                return self.driver[net]
+            net = self.pin_net.get((instance, "A"))
+            seen += 1
+        return self.driver.get(net)
+
+    def clock_root(self, net):
+        for _ in range(64):
+            if net not in self.driver:
+                return "undriven"
+            instance, pin = self.driver[net]
+            if instance == "PIN":
+                return pin
+            master = self.master(instance)
+            if CLOCK_GATE.match(master):
+                net = self.pin_net.get((instance, "CLK"))
+            elif BUFFER.match(master) or INVERTER.match(master):
+                net = self.pin_net.get((instance, "A"))
+            else:
+                return f"{instance}/{pin}"
+        return "a loop"
+
+    # A test clock multiplexer stands for the scan clock port on one of its inputs, and the
+    # bus clock takes its scan clock through a second multiplexer.
+    def scan_clock(self, net, depth=3):
+        root = self.clock_root(net)
+        instance = root.rpartition("/")[0]
+        if instance in self.components and depth > 0:
+            for pin in self.inputs(instance):
+                port = self.scan_clock(self.pin_net.get((instance, pin)), depth - 1)
+                if port.startswith("scan_clk"):
+                    return port
+        return root
+
+    # The scan stops a net reaches through buffers, inverters, lockup latches and gates that
+    # test_mode enables, with the latches and the count of inverters on the way.
+    def next_stops(self, net):
+        stops = []
+        stack = [(net, [], 0)]
+        seen = set()
+        while stack:
+            current, latches, inversions = stack.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in self.loads.get(current, []):
+                if instance == "PIN":
+                    if pin.startswith("scan_out[") and self.pins.get(pin, {}).get("direction") == "OUTPUT":
+                        stops.append((("port", pin), latches, inversions))
+                    continue
+                master = self.master(instance)
+                if SCAN_FLOP.match(master) and pin == "SI":
+                    stops.append((("flop", instance), latches, inversions))
+                elif pin.startswith("scan_in["):
+                    stops.append((("block", instance, pin), latches, inversions))
+                elif BUFFER.match(master) and pin == "A":
+                    stack.append((self.pin_net.get((instance, "Y")), latches, inversions))
+                elif INVERTER.match(master) and pin == "A":
+                    stack.append((self.pin_net.get((instance, "Y")), latches, inversions + 1))
+                elif LATCH.match(master) and pin == "D":
+                    stack.append((self.pin_net.get((instance, "Q")), latches + [instance], inversions))
+                elif GATE.match(master) and all(
+                        self.source(self.pin_net.get((instance, other))) == ("PIN", "test_mode")
+                        for other in self.inputs(instance) if other != pin):
+                    stack.append((self.pin_net.get((instance, "Y")), latches, inversions))
+        return stops
+
+
+def chain_clocks(level):
+    return [clock for clock, count in level["chain_clocks"] for _ in range(count)]
+
+
+# Each chain is a list of stages (kind, name, clock), cells and latches, and the inverter
+# count of every hop between them. A hard block's chain is copied in from its own trace.
+def trace_chains(netlist, level, blocks):
+    chains = []
+    covered = set()
+    for index in range(level["chains"]):
+        chain = {"stages": [], "hops": [], "end": None, "problems": [], "flops": set()}
+        chains.append(chain)
+        net = netlist.pin_net.get(("PIN", f"scan_in[{index}]"))
+        while True:
+            stops = netlist.next_stops(net)
+            if len(stops) != 1:
+                chain["end"] = f"a fork to {[stop[0] for stop in stops][:3]}" if stops else "nothing"
+                break
+            stop, latches, inversions = stops[0]
+            chain["stages"] += [("latch", latch, netlist.scan_clock(netlist.pin_net.get((latch, "CLK"))))
+                                for latch in latches]
+            chain["hops"].append(inversions)
+            if stop[0] == "port":
+                chain["end"] = stop[1]
+                break
+            if stop[0] == "flop":
+                flop = stop[1]
+                if flop in covered:
+                    chain["end"] = f"{flop} again"
+                    break
+                covered.add(flop)
+                chain["flops"].add(flop)
+                chain["stages"].append(("cell", flop, netlist.scan_clock(netlist.pin_net.get((flop, "CLK")))))
+                net = netlist.pin_net.get((flop, "QN"))
+                continue
+
+            instance, pin = stop[1], stop[2]
+            master = netlist.master(instance)
+            inner = int(SCAN_PIN.match(pin).group(1))
+            if master not in blocks or inner >= len(blocks[master]):
+                chain["problems"].append(f"chain {index} enters {instance} on {pin} without an --inner view")
+                chain["end"] = "nothing"
+                break
+            part = blocks[master][inner]
+            if part["end"] != f"scan_out[{inner}]" or part["problems"] or not part["hops"]:
+                chain["problems"].append(f"chain {index} runs through a broken chain {inner} of {instance}")
+                chain["end"] = "nothing"
+                break
+            clock_pin = chain_clocks(LEVELS[master])[inner]
+            clock = netlist.scan_clock(netlist.pin_net.get((instance, clock_pin)))
+            chain["stages"] += [(kind, f"{instance}/{name}", clock) for kind, name, _ in part["stages"]]
+            chain["hops"][-1] += part["hops"][0]
+            chain["hops"] += part["hops"][1:]
+            net = netlist.pin_net.get((instance, f"scan_out[{inner}]"))
+    return chains
+
+
+def chain_problems(level, chains):
+    problems = []
+    for index, (chain, wanted) in enumerate(zip(chains, chain_clocks(level))):
+        problems += chain["problems"]
+        if chain["end"] != f"scan_out[{index}]":
+            problems.append(f"chain {index} ends on {chain['end']}, not on scan_out[{index}]")
+        clock = wanted
+        latch = None
+        for kind, name, stage_clock in chain["stages"]:
+            if kind == "latch":
+                latch = stage_clock
+                continue
+            if stage_clock != clock and not (level["lockup"] and latch == stage_clock):
+                problems.append(f"chain {index} takes {name} on {stage_clock} after {clock}")
+                break
+            clock = stage_clock
+            latch = None
+    return problems
+
+
+def read_chains(path):
+    definition = {"design": None, "inversion": None, "chains": {}}
+    chain = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "design":
+            definition["design"] = words[1]
+        elif words[0] == "inversion":
+            definition["inversion"] = " ".join(words[1:])
+        elif words[0] == "chain":
+            fields = dict(zip(words[2::2], words[3::2]))
+            chain = {"in": fields.get("in"), "out": fields.get("out"), "clock": fields.get("clock"),
+                     "length": int(fields.get("length", -1)), "stages": []}
+            definition["chains"][int(words[1])] = chain
+        elif words[0] in ("cell", "latch") and chain is not None:
+            chain["stages"].append((words[0], words[1]))
+    return definition
+
+
+def definition_problems(level, definition, chains):
+    problems = []
+    if definition["inversion"] != "every stage":
+        problems.append(f"inversion '{definition['inversion']}', the flow stitches QN to SI")
+    if sorted(definition["chains"]) != list(range(level["chains"])):
+        problems.append(f"chains {sorted(definition['chains'])[:4]}..., {level['chains']} planned")
+    for index, (chain, clock) in enumerate(zip(chains, chain_clocks(level))):
+        written = definition["chains"].get(index)
+        if not written:
+            continue
+        header = (written["in"], written["out"], written["clock"])
+        if header != (f"scan_in[{index}]", f"scan_out[{index}]", clock):
+            problems.append(f"chain {index} written as {header}")
+        cells = sum(kind == "cell" for kind, _ in written["stages"])
+        found = sum(kind == "cell" for kind, _, _ in chain["stages"])
+        if written["length"] != cells or cells != found:
+            problems.append(f"chain {index} length {written['length']} with {cells} cells written, {found} found")
+        traced = [(kind, name) for kind, name, _ in chain["stages"]]
+        for position, (expected, actual) in enumerate(zip(written["stages"], traced)):
+            if expected != actual:
+                problems.append(f"chain {index} stage {position} is {actual[1]}, written {expected[1]}")
+                break
+        if any(inversions % 2 for inversions in chain["hops"]):
+            problems.append(f"chain {index} inverts between stages")
+    return problems
+
+
+def check_scan(report, level, design, masters, require_chains, inner, definitions):
     components = design["components"]
     plain = sorted(name for name, c in components.items() if PLAIN_FLOP.match(c["master"]))
     flops = sorted(name for name, c in components.items() if SCAN_FLOP.match(c["master"]))
     report.item("scan flops", not plain and flops,
                 f"{len(flops)} scan flops, {len(plain)} plain flops {plain[:4]}")
 
-    pin_net = {}
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            pin_net[(instance, pin)] = net
-    driver, loads = drivers_and_loads(design, masters)
-
-    def source(net):
-        seen = 0
-        while net in driver and driver[net][0] != "PIN" and seen < 64:
-            instance = driver[net][0]
-            if not BUFFER.match(components[instance]["master"]):
-                return driver[net]
-            net = pin_net.get((instance, "A"))
-            seen += 1
-        return driver.get(net)
-
-    loose = [flop for flop in flops if source(pin_net.get((flop, "SE"))) != ("PIN", "scan_en")]
+    netlist = Netlist(design, masters)
+    loose = [flop for flop in flops
+             if netlist.source(netlist.pin_net.get((flop, "SE"))) != ("PIN", "scan_en")]
     report.item("scan enables", not loose, f"{len(loose)} SE pins not driven from scan_en {loose[:4]}")
 
-    looped = [flop for flop in flops if source(pin_net.get((flop, "SI"))) == (flop, "QN")]
+    looped = [flop for flop in flops
+              if netlist.source(netlist.pin_net.get((flop, "SI"))) == (flop, "QN")]
     if len(looped) == len(flops):
         report.open("scan chains", f"not stitched yet, every SI loops to its own QN ({len(flops)} flops)",
                     require_chains)
+        for path in definitions:
+            report.item(f"chain definition {path}", False, "no stitched chains to hold it to")
         return
 
-    def next_stage(net):
-        found = []
-        stack = [net]
-        while stack:
-            current = stack.pop()
-            for instance, pin in loads.get(current, []):
-                if instance == "PIN":
-                    found.append(("PIN", pin))
-                elif pin == "SI":
-                    found.append((instance, pin))
-                elif BUFFER.match(components[instance]["master"]) or components[instance]["master"].startswith("DLL"):
-                    out = [p for (i, p) in [(instance, "Y"), (instance, "Q")] if (i, p) in pin_net]
-                    stack += [pin_net[(instance, p)] for p in out]
-        return found
+    blocks = {}
+    traced = {}
+    for name, contents in inner.items():
+        if name in LEVELS:
+            blocks[name] = trace_chains(Netlist(contents, masters), LEVELS[name], {})
+            traced[name] = (LEVELS[name], blocks[name])
+    chains = trace_chains(netlist, level, blocks)
+    traced[design["name"]] = (level, chains)
 
-    lengths = []
-    problems = []
-    covered = set()
-    for chain in range(level["chains"]):
-        port = f"scan_in[{chain}]"
-        net = next((n for n, c in design["nets"].items() if ("PIN", port) in c), None)
-        length = 0
-        stage = next_stage(net) if net else []
-        while stage and stage[0][0] != "PIN":
-            if len(stage) != 1:
-                problems.append(f"chain {chain} forks at {stage}")
-                break
-            flop = stage[0][0]
-            if flop in covered:
-                problems.append(f"chain {chain} meets {flop} again")
-                break
-            covered.add(flop)
-            length += 1
-            stage = next_stage(pin_net.get((flop, "QN")))
-        if not stage or stage[0] != ("PIN", f"scan_out[{chain}]"):
-            problems.append(f"chain {chain} does not end on scan_out[{chain}]")
-        lengths.append(length)
+    problems = chain_problems(level, chains)
+    for name, (block_level, block_chains) in traced.items():
+        if name != design["name"]:
+            problems += [f"{name} {problem}" for problem in chain_problems(block_level, block_chains)]
+    covered = set().union(*(chain["flops"] for chain in chains))
     missing = len(flops) - len(covered)
     if missing:
         problems.append(f"{missing} scan flops on no chain")
-    if lengths and max(lengths) > (1 + LENGTH_SPREAD) * min(lengths):
+    lengths = [sum(kind == "cell" for kind, _, _ in chain["stages"]) for chain in chains]
+    if max(lengths) > (1 + LENGTH_SPREAD) * min(lengths):
         problems.append(f"lengths {min(lengths)} to {max(lengths)} differ by more than 5%")
-    report.item("scan chains", not problems, "; ".join(problems[:4]) or f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
+    report.item("scan chains", not problems,
+                "; ".join(problems[:4]) or f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} "
+                f"flops, ends and clocks as planned")
+
+    for path, definition in definitions.items():
+        if definition["design"] not in traced:
+            report.item(f"chain definition {path}", False,
+                        f"design {definition['design']} is neither this level nor an --inner block")
+            continue
+        definition_level, definition_chains = traced[definition["design"]]
+        found = definition_problems(definition_level, definition, definition_chains)
+        report.item(f"chain definition {path}", not found,
+                    "; ".join(found[:4]) or f"{definition['design']} order and lengths match")
 
 
 def main():
@@ -426,6 +632,8 @@ def main():
     parser.add_argument("--inner", action="append", default=[],
                         help="a placed hardened block (.odb or .def), whose cells and memories count in place of its outline")
     parser.add_argument("--require-chains", action="store_true", help="fail when the chains are not stitched")
+    parser.add_argument("--chains", action="append", default=[],
+                        help="a chain definition written by the stitching step, of this level or an --inner block")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -441,14 +649,15 @@ def main():
         os.unlink(path)
 
     inner = {}
+    inner_designs = {}
     for block in args.inner:
         block_def = block
         if block.endswith(".odb"):
             block_def = tempfile.mktemp(suffix=".def")
             def_from_odb(block, block_def)
         contents = read_def(block_def)
-        name = re.search(r"^DESIGN (\S+)", open(block_def).read(), re.M).group(1)
-        inner[name] = cell_area(contents, masters)
+        inner[contents["name"]] = cell_area(contents, masters)
+        inner_designs[contents["name"]] = contents
         if block_def != block:
             os.unlink(block_def)
 
@@ -464,7 +673,8 @@ def main():
     check_utilization(report, level, design, masters, core, inner)
     check_memories(report, settings, design, masters)
     check_pins(report, level, design)
-    check_scan(report, level, design, masters, args.require_chains)
+    definitions = {path: read_chains(path) for path in args.chains}
+    check_scan(report, level, design, masters, args.require_chains, inner_designs, definitions)
     verdict = "FAIL" if report.failures else "OPEN" if report.opens else "PASS"
     print(f"FLOORPLAN {verdict} ({report.failures} failed, {report.opens} not judged)")
     return 1 if report.failures else 0
