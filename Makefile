@@ -40,6 +40,7 @@ signoff = signoff run signoff/$(1).toml $(2) --out $(BUILD)/signoff/$(3) 2>&1 | 
 	grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' $(BUILD)/signoff/$(3).log
 
 .PHONY: synth-lane floorplan-lane place-lane views-lane check-place-lane check-place-fault
+.PHONY: cts-lane route-lane final-lane signoff-lane
 .PHONY: report-lane check-floorplan-lane check-floorplan-fault
 .PHONY: netlist-top synth-top floorplan-top place-top report-top check-place-top check-floorplan-top
 .PHONY: ci ci-tests ci-signoff-lane ci-signoff-top ci-lane ci-top
@@ -55,6 +56,27 @@ floorplan-lane: synth-lane
 place-lane: floorplan-lane
 	$(call orfs,oce_lane) place
 	cp $(call results,oce_lane)/3_place.odb $(BUILD)/oce_lane/placed.odb
+
+cts-lane: place-lane
+	$(call orfs,oce_lane) cts
+	cp $(call results,oce_lane)/4_cts.odb $(BUILD)/oce_lane/cts.odb
+
+route-lane: cts-lane
+	$(call orfs,oce_lane) route
+	cp $(call results,oce_lane)/5_route.odb $(BUILD)/oce_lane/routed.odb
+
+final-lane: route-lane
+	$(call orfs,oce_lane) finish
+	cp $(call results,oce_lane)/6_final.odb $(BUILD)/oce_lane/final.odb
+	cp $(call results,oce_lane)/6_final.gds $(BUILD)/oce_lane/final.gds
+
+# The sign-off configuration reads its files from build/oce_lane, whatever BUILD is.
+signoff-lane: final-lane
+	mkdir -p build/oce_lane $(BUILD)/signoff
+	cp $(call results,oce_lane)/1_2_yosys.v build/oce_lane/synth.v
+	cp $(call results,oce_lane)/6_final.odb build/oce_lane/final.odb
+	cp $(call results,oce_lane)/6_final.gds build/oce_lane/final.gds
+	$(call signoff,oce_lane,,lane)
 
 # Views are written one corner a session, so that the fast view keeps its own clock-to-output.
 views-lane:
@@ -85,11 +107,13 @@ report-lane:
 	  REPORT_STAGE=3_place
 
 check-floorplan-lane:
-	python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk $(BUILD)/oce_lane/placed.odb
+	python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk --require-chains \
+	  --chains $(call results,oce_lane)/oce_lane.chains $(BUILD)/oce_lane/placed.odb
 
 # Copies of the placed lane and of its settings, each with faults that the check must reject:
 # a planar buffer turned upside down and lifted off the south edge, signals allowed on M7,
-# and an outline one row taller than the strip.
+# an outline one row taller than the strip, the first stages of chains 0 and 1 crossed, and a
+# chain definition with two cells in the wrong order.
 check-floorplan-fault:
 	python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk \
 	  --write-def $(BUILD)/oce_lane/placed.def $(BUILD)/oce_lane/placed.odb
@@ -102,6 +126,13 @@ check-floorplan-fault:
 	sed 's/^export DIE_AREA = 0 0 108 71.82/export DIE_AREA = 0 0 108 72.09/' flow/oce_lane/config.mk \
 	  > $(BUILD)/oce_lane/tall.mk
 	! python3 scripts/check_floorplan.py --config $(BUILD)/oce_lane/tall.mk $(BUILD)/oce_lane/placed.def
+	sed -E 's/^( *- scan_in\[0\] \( PIN )scan_in\[0\] /\1scan_in[1] /; t; s/^( *- scan_in\[1\] \( PIN )scan_in\[1\] /\1scan_in[0] /' \
+	  $(BUILD)/oce_lane/placed.def > $(BUILD)/oce_lane/crossed.def
+	! python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk --require-chains $(BUILD)/oce_lane/crossed.def
+	awk '/^cell/ && ++count == 2 { held = $$0; next } { print } /^cell/ && held != "" { print held; held = "" }' \
+	  $(call results,oce_lane)/oce_lane.chains > $(BUILD)/oce_lane/reordered.chains
+	! python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk --require-chains \
+	  --chains $(BUILD)/oce_lane/reordered.chains $(BUILD)/oce_lane/placed.def
 
 # top
 # The netlist alone needs no lane views, so CI can build it without placing the lane.
@@ -129,7 +160,8 @@ check-place-top:
 check-floorplan-top:
 	python3 scripts/check_floorplan.py --config flow/helmond_oce/config.mk \
 	  --lef $(call results,oce_lane)/oce_lane.lef --inner $(BUILD)/oce_lane/placed.odb \
-	  $(BUILD)/helmond_oce/placed.odb
+	  --require-chains --chains $(call results,helmond_oce)/helmond_oce.chains \
+	  --chains $(call results,oce_lane)/oce_lane.chains $(BUILD)/helmond_oce/placed.odb
 
 # continuous integration, from a clean checkout
 ci:

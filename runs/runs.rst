@@ -2,8 +2,10 @@
 Runs
 ====
 
-Every run below stopped after detailed placement, with ideal clocks and parasitics estimated from placement, so no run has a global-route overflow or a DRC count yet.
-Slack is setup at SS (``slow``) and hold at FF (``fast``), from the flow's own SDC.
+The runs up to top-strip stopped after detailed placement, with ideal clocks and parasitics estimated from placement.
+The lane-tree runs stopped after the clock tree and its timing repair, with propagated clocks and placement parasitics.
+The lane-route runs were routed, and their slack is sign-off's, from the func view and extracted parasitics.
+Slack is setup at SS (``slow``) and hold at FF (``fast``), from the flow's own SDC unless said otherwise.
 Area counts standard cells and memories, and at the top only the top's own cells.
 Utilization counts as the floorplan check does: the lane over its outline, and the top with the cells and memories of both lanes over its core.
 A timing figure that passes through a memory rests on its typical view with 10% derate, and is an estimate.
@@ -99,5 +101,60 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - 231
      - 3,679
      - 53.8%
+   * - :doc:`lane-tree-1 <lane_tree>`
+     - ``oce_lane``
+     - c380082
+     - 108 x 71.82
+     - clock tree
+     - +13.9
+     - 0
+     - +14.9
+     - 5,172
+     - 28,849
+     - 66.7%
+   * - :doc:`lane-tree-2 <lane_tree>`
+     - ``oce_lane``
+     - c380082
+     - 108 x 71.82
+     - clock tree
+     - +10.3
+     - 0
+     - +14.0
+     - 5,090
+     - 28,179
+     - 65.6%
+   * - :doc:`lane-tree-3 <lane_tree>`
+     - ``oce_lane``
+     - c380082
+     - 108 x 71.82
+     - clock tree
+     - +22.7
+     - 0
+     - +14.0
+     - 5,090
+     - 28,185
+     - 65.6%
+   * - :doc:`lane-route-1 <lane_route>`
+     - ``oce_lane``
+     - c380082
+     - 108 x 71.82
+     - routed, GDS
+     - +1.8
+     - 0
+     - +12.2
+     - 5,091
+     - 28,204
+     - 65.6%
+   * - :doc:`lane-route-2 <lane_route>`
+     - ``oce_lane``
+     - c380082
+     - 108 x 71.82
+     - routed, GDS
+     - +41.3
+     - 0
+     - +11.1
+     - 5,103
+     - 28,366
+     - 65.8%
 
-Hold is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.
+Hold of the placed runs is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.

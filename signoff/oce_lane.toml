@@ -26,6 +26,16 @@ model = ["rtl/models/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+[[allow]]
+what = "unread_input"
+names = ["node_data[58]", "node_data[59]", "node_data[60]", "node_data[61]", "node_data[62]", "node_data[63]"]
+reason = "bits 63:58 of the node word are reserved, sent as 0 and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no lane register has a field in bits 31:30"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

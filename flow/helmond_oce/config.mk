@@ -48,6 +48,9 @@ export PDN_TCL = $(OCE_ROOT)/flow/scripts/top_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# chains are stitched after global placement, so repair buffers the scan nets and legalizes the
+# lockup latches; the lane's chain definition comes with its views
+export POST_GLOBAL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/scan_stitch_top.tcl
 export POST_DETAIL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/post_detail_place.tcl
 
 # routing

@@ -46,8 +46,23 @@ export PDN_TCL = $(OCE_ROOT)/flow/scripts/lane_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# chains are stitched after global placement, so repair buffers the scan nets
+export POST_GLOBAL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/post_detail_place.tcl
+
+# clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The stock clusters of about eight registers gave the ungated registers 156 leaf buffers and
+# 134 dummy loads. Leaves of up to 24 registers within 25 um need 58 and 12.
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 25
+export PRE_CTS_TCL = $(OCE_ROOT)/flow/scripts/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(OCE_ROOT)/flow/scripts/cts.tcl
+export LANE_SDC = $(OCE_ROOT)/constraints/oce_lane/flow.sdc
+export HOLD_SLACK_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(OCE_ROOT)/flow/scripts/pre_global_route.tcl

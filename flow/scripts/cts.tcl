@@ -1,0 +1,75 @@
+set block [ord::get_db_block]
+
+# The tree builder puts its root buffers amid their sinks, about 50 um from the clock pins.
+# Driven by the ports' BUFx2, that wire cost 40 ps with a 92 ps slew at SS, so the roots are
+# moved onto the pins and drive the wire themselves.
+set core_south [[$block getCoreArea] yMin]
+foreach port {core_clk array_clk} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    [$iterm getInst] setLocation $x $core_south
+  }
+}
+
+# Each memory clock pin takes a buffer of its own, driven from the net above the leaf of the
+# nearest register of its clock, because its 25 fF would slow that leaf and its registers.
+set index 0
+foreach entry $::memory_clocks {
+  lassign $entry pin_name registers
+  set pin [$block findITerm $pin_name]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest {}
+  set best 0
+  foreach name $registers {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    lassign [$clock_pin getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $clock_pin
+      set best $distance
+    }
+  }
+  set leaf [[[$nearest getNet] getFirstOutput] getInst]
+  set parent [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory_$index]
+  lassign [[$nearest getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_memory_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  utl::info FLW 911 "$pin_name on [$buffer getName] from [$parent getName], beside [[$nearest getInst] getName]."
+  incr index
+}
+detailed_placement
+
+# Port budgets count from the built tree, so the constraints are read again. The flow has
+# dropped SDC_FILE by now, hence a name of our own.
+set ::clock_tree_built 1
+source $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+foreach corner {slow fast} {
+  report_clock_latency -scenes $corner -digits 1
+  report_clock_skew -scenes $corner -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -scenes slow -fields {fanout} -digits 1
+report_checks -path_delay min -scenes fast -digits 1

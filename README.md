@@ -11,32 +11,32 @@ The picture is the placed lane partition `oce_lane` (108 x 71.82 um, run lane-st
 ## Status
 
 The design is **not signed off**.
-The flow stops after detailed placement at both levels: clock trees, routing, GDS, views from a routed lane and the full `signoff run` are not built yet, and RTL freeze is not declared.
-What has passed is listed below, with the run or check that gave it.
-Figures are from commit `a5d7c3e` (RTL of commit `c380082`, unchanged since).
+The lane partition has been routed and run through the full `signoff` once (run lane-route-2, before its scan chains were stitched): every check that applies passes, slack in all three modes at both corners, clocks, gate-level simulation, equivalence, crossings, routing, DRC, LVS and power included, except structure (scan ports tied while unstitched), slew at SS on 337 pins behind fanout buffers, and IR drop (1.02% against the lane's 0.4%).
+These stand in `signoff/pending`.
+The top is placed only: its clock trunks, routing, GDS and sign-off are not built, and RTL freeze is not declared.
+Figures are from commit `c380082` of the RTL, which has not changed since, and from the runs named.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core_clk | 850 MHz (1176 ps) at SS | lane placed WNS +31.0 ps, TNS 0 | run lane-strip-2, ideal clocks, placement parasitics |
-| core_clk, top | 850 MHz | top placed worst slack +205.8 ps | run top-strip, lanes by interim views of lane-strip-2 |
-| hold | clean in every mode at SS and FF | not judged (no clock tree yet) | |
+| core_clk, lane | 850 MHz (1176 ps) at SS | setup +41.3 ps, hold +11.1 ps, every mode and corner | run lane-route-2, full sign-off |
+| core_clk, top | 850 MHz | placed worst slack +205.8 ps | run top-strip, lanes by interim views |
+| insertion, lane | at most 210 ps of the 350 ps | 186.3 ps (core_clk pin), 191.4 ps (array_clk pin) at SS | run lane-route-2 |
+| skew, lane | 40 ps of the 80 ps | 44.1 ps at SS over both pins | run lane-route-2 |
 | throughput | at least 980 bins per 1000 cycles a lane | 1001.8 | `FIGURE lane_bins_per_kcycle`, bench run workload |
 | cells | about 51,000 | 48,469 at synthesis (2 x 23,748 lane, 973 top) | ORFS synthesis of both levels |
 | lanes | 2 or 3, nearest 51,000 cells | 2 (three would give 72,217) | same |
-| SLVT share | at most 32% of cells | 20.8% in the placed lane | run lane-53 |
+| hold buffers | under 8% of cell area | 5.9% in the lane | run lane-route-2 |
+| SLVT share | at most 32% of cells | 19.4% in the lane | run lane-route-2 |
 | utilization | 53%, 1.4:1 outline, taller than wide | 53.8% over a 114 x 160 um core | run top-strip, floorplan check |
-| insertion, skew | 350 ps, 80 ps | not built | |
-| scan | 24 chains within 5% | flops swapped to scan flops, chains not stitched | |
-| hold buffers | under 8% of cell area | not built | |
-| IR drop | 3% at 1.25 times the larger load | not analyzed | |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass; `--early` passes on the placed lane and the top netlist | CI |
+| scan | 24 chains within 5% | 24 chains of 360 or 361 flops, shift simulation passes | run scan-stitch |
+| IR drop | 3% at 1.25 times the larger load | lane 1.02% at the functional workload (limit 0.4%); shift workload and top not analyzed | run lane-route-2 |
+| sign-off | SIGNOFF PASS at both levels | lane FAIL on structure, slew and IR; top not run | `signoff/pending` |
 
 Mutants: the lane's bench catches 27 of 30 and 19 of 20 in control logic, and the top's 30 of 30 and 20 of 20.
 The four lane survivors are argued equivalent in the testbench README.
 Coverage by the sign-off command reaches 100% of the lines and branches of the RTL at the top.
 It joins CI at RTL freeze.
 The four-state Icarus check (`scripts/four_state.sh`) finds no unknown control output after reset.
-No item is listed in `tb/pending` or `signoff/pending`, because no full sign-off run has been made.
 
 ## Tools
 
@@ -47,6 +47,7 @@ It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosy
 
     make ci                # the test command: model tests, sign-off function checks, lane flow to placement, early checks
     make place-lane        # lane: synthesis, floorplan, placement
+    make signoff-lane      # lane: clock tree, routing, GDS, then the full signoff run
     make place-top         # top, with interim lane views from views-lane
     python3 tests/gen_cases.py   # regenerates tests/cases from the reference model
 
