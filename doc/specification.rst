@@ -283,6 +283,87 @@ The planar loop reads a node's three buffer entries, forms its contexts and its 
 A write-back register for each buffer holds the last word written and is matched on the 8-bit word address, so a read of a word whose write is still in flight returns the new word.
 The trackers are flops updated at the end of a node's compare cycle, which the next node's compare always follows, so they need no bypass.
 
+The prefetch and angular pipeline has 13 stages and takes one node a cycle.
+
+.. list-table:: Prefetch and angular pipeline
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - node centre, ``|dx|``, ``|dy|``, ``dz``
+   * - 2
+     - ``r``, the two dividends and their signs
+   * - 3
+     - overflow test, quotient bits 14 and 13
+   * - 4 to 9
+     - quotient bits 12 to 1, two a stage
+   * - 10
+     - quotient bit 0, both quotient bounds
+   * - 11
+     - search steps 32, 16 and 8 against fixed table entries
+   * - 12
+     - steps 4 and 2 within the chosen group of 8 entries
+   * - 13
+     - step 1, then ``A``; the node record (origin, indices, eligibility, direct) is registered
+
+In the planar loop an access in cycle n is taken by the macro at the edge that ends cycle n.
+
+.. list-table:: Planar loop
+   :header-rows: 1
+
+   * - cycle
+     - node N
+     - node N+1
+     - buffer port
+   * - 0
+     - issue: the record is taken and word ``i >> 1`` of each buffer is read
+     -
+     - read N
+   * - 1
+     - macro output, bypass select (match decided from registers), half select, register
+     - issue held
+     - idle
+   * - 2
+     - compare: ``G``, eligibility, the node's bin list, merged words and next tracker values; at the edge the node enters the node queue, the merged words the write-back registers and the trackers their new values
+     - issue; the macro returns the old word
+     - read N+1
+   * - 3
+     - write-back of the merged words
+     - the write-back register matches N's word, so N's update is seen
+     - write N
+   * - 4
+     -
+     - compare with N's entries and trackers
+     - next read
+
+The turnaround from one node's read to the next node's read is 2 cycles, or 4 when the next node arrives after cycle 2, because cycle 3 then holds the write.
+A read is issued only when the node queue can take the node, so the loop never stops inside a node.
+An assertion in the RTL holds the turnaround within 5 cycles.
+
+.. list-table:: Coder loop (bin accepted in cycle t)
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work
+   * - t
+     - accept
+     - the context store reads word ``context >> 2`` at the edge (no read for equiprobable or flush items), and the bin is registered
+   * - t+1
+     - select
+     - macro output, 16-bit lane by ``context mod 4``, bypass; equiprobable bins take 32768; the multiplier factors are registered
+   * - t+2
+     - code
+     - ``range`` and ``low`` shifted by the previous bin's pending renormalization, ``bound`` by a carry-save tree and a prefix adder, new ``range``, ``low`` and shift count registered; the updated probability is written to the macro at the edge
+   * - t+3
+     - event
+     - the shift events go to the packer, which resolves them and pushes one FIFO item at the edge
+
+A bin accepted at t-1 writes its probability at the edge that ends t+1, after bin t's read, so bin t takes it from the adder output.
+A bin accepted at t-2 writes at the edge that ends t, the edge of bin t's read, so bin t takes it from the last-write register.
+Earlier writes are in the macro before the read.
+
 The bin sequencer hands bins to the coder over a valid/ready bin queue.
 A bin carries its value, its 9-bit context, an equiprobable flag, and a flush marker for the end of the slice.
 The coder reads each probability two cycles before it codes the bin, into a register.
