@@ -3,6 +3,12 @@ BUILD ?= build
 VARIANT ?= base
 NUM_CORES ?= 8
 
+# The two-lane block by default. The three-lane derivative builds in a folder of its own
+# through the same targets with -3l appended, such as make release-3l.
+LANE_LEVEL ?= oce_lane
+TOP_LEVEL ?= helmond_oce
+BUILD_3L ?= build_3l
+
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
@@ -25,11 +31,11 @@ results = $(abspath $(BUILD))/$(1)/results/asap7/$(1)/$(VARIANT)
 # The top reads the lane's abstract. LANE_STAGE = 3_place lets it start before the lane is
 # routed, for floorplan and placement trials only.
 LANE_STAGE ?= 6_final
-top = $(call orfs,helmond_oce) LANE_VIEWS=$(call results,oce_lane)
+top = $(call orfs,$(TOP_LEVEL)) LANE_VIEWS=$(call results,$(LANE_LEVEL))
 
 # The gate after placement: every endpoint timed in the func view, no SDC name that matches
 # nothing, legal macros and placement, every supply pin on its grid.
-check_place = $(call orfs,$(1)) LANE_VIEWS=$(call results,oce_lane) run \
+check_place = $(call orfs,$(1)) LANE_VIEWS=$(call results,$(LANE_LEVEL)) run \
 	RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place CHECK_DB=$(abspath $(2)) \
 	CHECK_SDC='$(foreach view,func flow $(3),$(CURDIR)/constraints/$(1)/$(view).sdc)'
 
@@ -51,120 +57,120 @@ signoff = signoff run signoff/$(1).toml -D build=$(BUILD) $(2) --out $(BUILD)/si
 
 # lane
 synth-lane:
-	$(call orfs,oce_lane) synth
-	cp $(call results,oce_lane)/1_2_yosys.v $(BUILD)/oce_lane/synth.v
+	$(call orfs,$(LANE_LEVEL)) synth
+	cp $(call results,$(LANE_LEVEL))/1_2_yosys.v $(BUILD)/$(LANE_LEVEL)/synth.v
 
 floorplan-lane: synth-lane
-	$(call orfs,oce_lane) floorplan
+	$(call orfs,$(LANE_LEVEL)) floorplan
 
 place-lane: floorplan-lane
-	$(call orfs,oce_lane) place
-	cp $(call results,oce_lane)/3_place.odb $(BUILD)/oce_lane/placed.odb
+	$(call orfs,$(LANE_LEVEL)) place
+	cp $(call results,$(LANE_LEVEL))/3_place.odb $(BUILD)/$(LANE_LEVEL)/placed.odb
 
 cts-lane: place-lane
-	$(call orfs,oce_lane) cts
-	cp $(call results,oce_lane)/4_cts.odb $(BUILD)/oce_lane/cts.odb
+	$(call orfs,$(LANE_LEVEL)) cts
+	cp $(call results,$(LANE_LEVEL))/4_cts.odb $(BUILD)/$(LANE_LEVEL)/cts.odb
 
 route-lane: cts-lane
-	$(call orfs,oce_lane) route
-	cp $(call results,oce_lane)/5_route.odb $(BUILD)/oce_lane/routed.odb
+	$(call orfs,$(LANE_LEVEL)) route
+	cp $(call results,$(LANE_LEVEL))/5_route.odb $(BUILD)/$(LANE_LEVEL)/routed.odb
 
 final-lane: route-lane
-	$(call orfs,oce_lane) finish
-	cp $(call results,oce_lane)/6_final.odb $(BUILD)/oce_lane/final.odb
-	cp $(call results,oce_lane)/6_final.gds $(BUILD)/oce_lane/final.gds
-	cp $(call results,oce_lane)/6_final.v $(BUILD)/oce_lane/final.v
-	cp $(call results,oce_lane)/6_final.spef $(BUILD)/oce_lane/final.spef
+	$(call orfs,$(LANE_LEVEL)) finish
+	cp $(call results,$(LANE_LEVEL))/6_final.odb $(BUILD)/$(LANE_LEVEL)/final.odb
+	cp $(call results,$(LANE_LEVEL))/6_final.gds $(BUILD)/$(LANE_LEVEL)/final.gds
+	cp $(call results,$(LANE_LEVEL))/6_final.v $(BUILD)/$(LANE_LEVEL)/final.v
+	cp $(call results,$(LANE_LEVEL))/6_final.spef $(BUILD)/$(LANE_LEVEL)/final.spef
 
 signoff-lane: final-lane
 	mkdir -p $(BUILD)/signoff
-	$(call signoff,oce_lane,$(SIGNOFF_ARGS),lane)
+	$(call signoff,$(LANE_LEVEL),$(SIGNOFF_ARGS),lane)
 
 # Views are written one corner a session, so that the fast view keeps its own clock-to-output.
 views-lane:
-	$(call orfs,oce_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl RUN_LOG_NAME_STEM=views_slow \
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl RUN_LOG_NAME_STEM=views_slow \
 	  ABSTRACT_SOURCE=$(LANE_STAGE) CORNERS=slow
-	$(call orfs,oce_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl RUN_LOG_NAME_STEM=views_fast \
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  ABSTRACT_SOURCE=$(LANE_STAGE) CORNERS=fast
-	$(call orfs,oce_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl RUN_LOG_NAME_STEM=views_typical \
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_views.tcl RUN_LOG_NAME_STEM=views_typical \
 	  ABSTRACT_SOURCE=$(LANE_STAGE) CORNERS=typical
-	cp $(addprefix $(call results,oce_lane)/,oce_lane.lef oce_lane_slow.lib oce_lane_fast.lib oce_lane_typical.lib) \
-	  $(BUILD)/oce_lane/
+	cp $(addprefix $(call results,$(LANE_LEVEL))/,oce_lane.lef oce_lane_slow.lib oce_lane_fast.lib oce_lane_typical.lib) \
+	  $(BUILD)/$(LANE_LEVEL)/
 
 check-place-lane:
-	$(call check_place,oce_lane,$(BUILD)/oce_lane/placed.odb,views)
+	$(call check_place,$(LANE_LEVEL),$(BUILD)/$(LANE_LEVEL)/placed.odb,views)
 
 # Faults that the gate must reject, one at a time: a port misspelled in a copy of the func
 # view, and a copy of the placed lane with a planar buffer moved off its tracks into its
 # neighbour.
 check-place-fault:
 	sed 's/\[get_ports {scan_en scan_in\[\*\]}\]/[get_ports {scan_enable scan_in[*]}]/' \
-	  constraints/oce_lane/func.sdc > $(BUILD)/oce_lane/broken_func.sdc
-	grep -q '{scan_enable scan_in' $(BUILD)/oce_lane/broken_func.sdc
-	! $(call orfs,oce_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_sdc \
-	  CHECK_DB=$(abspath $(BUILD))/oce_lane/placed.odb CHECK_SDC=$(abspath $(BUILD))/oce_lane/broken_func.sdc
-	$(call orfs,oce_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/move_macro.tcl RUN_LOG_NAME_STEM=move_macro \
-	  MOVE_FROM=$(abspath $(BUILD))/oce_lane/placed.odb MOVE_TO=$(abspath $(BUILD))/oce_lane/broken.odb
-	! $(call check_place,oce_lane,$(BUILD)/oce_lane/broken.odb)
+	  constraints/$(LANE_LEVEL)/func.sdc > $(BUILD)/$(LANE_LEVEL)/broken_func.sdc
+	grep -q '{scan_enable scan_in' $(BUILD)/$(LANE_LEVEL)/broken_func.sdc
+	! $(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=check_place_sdc \
+	  CHECK_DB=$(abspath $(BUILD))/$(LANE_LEVEL)/placed.odb CHECK_SDC=$(abspath $(BUILD))/$(LANE_LEVEL)/broken_func.sdc
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/move_macro.tcl RUN_LOG_NAME_STEM=move_macro \
+	  MOVE_FROM=$(abspath $(BUILD))/$(LANE_LEVEL)/placed.odb MOVE_TO=$(abspath $(BUILD))/$(LANE_LEVEL)/broken.odb
+	! $(call check_place,$(LANE_LEVEL),$(BUILD)/$(LANE_LEVEL)/broken.odb)
 
 # the routed lane against the same targets, with the shares of hold buffers and SLVT cells
 check-final-lane:
-	python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk --final --require-chains \
-	  --chains $(call results,oce_lane)/oce_lane.chains $(BUILD)/oce_lane/final.odb
+	python3 scripts/check_floorplan.py --config flow/$(LANE_LEVEL)/config.mk --final --require-chains \
+	  --chains $(call results,$(LANE_LEVEL))/oce_lane.chains $(BUILD)/$(LANE_LEVEL)/final.odb
 
 # A copy of the routed lane with every L and R cell turned SLVT, and one with every hold
 # buffer made a BUFx16f, must fail the shares.
 check-final-fault:
-	python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk \
-	  --write-def $(BUILD)/oce_lane/final.def $(BUILD)/oce_lane/final.odb > /dev/null || true
-	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/(_ASAP7_75t)_[LR] /\1_SL /' $(BUILD)/oce_lane/final.def \
-	  > $(BUILD)/oce_lane/slvt.def
-	! python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk --final $(BUILD)/oce_lane/slvt.def \
-	  > $(BUILD)/oce_lane/slvt.log
-	grep '^FAIL  SLVT cells' $(BUILD)/oce_lane/slvt.log
+	python3 scripts/check_floorplan.py --config flow/$(LANE_LEVEL)/config.mk \
+	  --write-def $(BUILD)/$(LANE_LEVEL)/final.def $(BUILD)/$(LANE_LEVEL)/final.odb > /dev/null || true
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/(_ASAP7_75t)_[LR] /\1_SL /' $(BUILD)/$(LANE_LEVEL)/final.def \
+	  > $(BUILD)/$(LANE_LEVEL)/slvt.def
+	! python3 scripts/check_floorplan.py --config flow/$(LANE_LEVEL)/config.mk --final $(BUILD)/$(LANE_LEVEL)/slvt.def \
+	  > $(BUILD)/$(LANE_LEVEL)/slvt.log
+	grep '^FAIL  SLVT cells' $(BUILD)/$(LANE_LEVEL)/slvt.log
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/s/^( *- (\S*\/)?hold[0-9]+) \S+ /\1 BUFx16f_ASAP7_75t_R /' \
-	  $(BUILD)/oce_lane/final.def > $(BUILD)/oce_lane/hold.def
-	! python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk --final $(BUILD)/oce_lane/hold.def \
-	  > $(BUILD)/oce_lane/hold.log
-	grep '^FAIL  hold buffers' $(BUILD)/oce_lane/hold.log
+	  $(BUILD)/$(LANE_LEVEL)/final.def > $(BUILD)/$(LANE_LEVEL)/hold.def
+	! python3 scripts/check_floorplan.py --config flow/$(LANE_LEVEL)/config.mk --final $(BUILD)/$(LANE_LEVEL)/hold.def \
+	  > $(BUILD)/$(LANE_LEVEL)/hold.log
+	grep '^FAIL  hold buffers' $(BUILD)/$(LANE_LEVEL)/hold.log
 
 report-lane:
-	$(call orfs,oce_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	$(call orfs,$(LANE_LEVEL)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	  REPORT_STAGE=3_place
 
 check-floorplan-lane:
-	python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk --require-chains \
-	  --chains $(call results,oce_lane)/oce_lane.chains $(BUILD)/oce_lane/placed.odb
+	python3 scripts/check_floorplan.py --config flow/$(LANE_LEVEL)/config.mk --require-chains \
+	  --chains $(call results,$(LANE_LEVEL))/oce_lane.chains $(BUILD)/$(LANE_LEVEL)/placed.odb
 
 # Copies of the placed lane and of its settings, each with faults that the check must reject:
 # a planar buffer turned upside down and lifted off the south edge, signals allowed on M7,
 # an outline one row taller than the strip, the first stages of chains 0 and 1 crossed, and a
 # chain definition with two cells in the wrong order.
 check-floorplan-fault:
-	python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk \
-	  --write-def $(BUILD)/oce_lane/placed.def $(BUILD)/oce_lane/placed.odb
+	python3 scripts/check_floorplan.py --config flow/$(LANE_LEVEL)/config.mk \
+	  --write-def $(BUILD)/$(LANE_LEVEL)/placed.def $(BUILD)/$(LANE_LEVEL)/placed.odb
 	sed -E '0,/fakeram7_256x32 \+ (FIXED|FIRM|PLACED) \( ([0-9]+) 0 \) (N|FN)/s//fakeram7_256x32 + \1 ( \2 2000 ) S/' \
-	  $(BUILD)/oce_lane/placed.def > $(BUILD)/oce_lane/broken.def
-	! python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk $(BUILD)/oce_lane/broken.def
-	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/oce_lane/config.mk \
-	  > $(BUILD)/oce_lane/broken.mk
-	! python3 scripts/check_floorplan.py --config $(BUILD)/oce_lane/broken.mk $(BUILD)/oce_lane/placed.def
-	sed 's/^export DIE_AREA = 0 0 108 71.82/export DIE_AREA = 0 0 108 72.09/' flow/oce_lane/config.mk \
-	  > $(BUILD)/oce_lane/tall.mk
-	! python3 scripts/check_floorplan.py --config $(BUILD)/oce_lane/tall.mk $(BUILD)/oce_lane/placed.def
+	  $(BUILD)/$(LANE_LEVEL)/placed.def > $(BUILD)/$(LANE_LEVEL)/broken.def
+	! python3 scripts/check_floorplan.py --config flow/$(LANE_LEVEL)/config.mk $(BUILD)/$(LANE_LEVEL)/broken.def
+	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/$(LANE_LEVEL)/config.mk \
+	  > $(BUILD)/$(LANE_LEVEL)/broken.mk
+	! python3 scripts/check_floorplan.py --config $(BUILD)/$(LANE_LEVEL)/broken.mk $(BUILD)/$(LANE_LEVEL)/placed.def
+	sed 's/^export DIE_AREA = 0 0 108 71.82/export DIE_AREA = 0 0 108 72.09/' flow/$(LANE_LEVEL)/config.mk \
+	  > $(BUILD)/$(LANE_LEVEL)/tall.mk
+	! python3 scripts/check_floorplan.py --config $(BUILD)/$(LANE_LEVEL)/tall.mk $(BUILD)/$(LANE_LEVEL)/placed.def
 	sed -E 's/^( *- scan_in\[0\] \( PIN )scan_in\[0\] /\1scan_in[1] /; t; s/^( *- scan_in\[1\] \( PIN )scan_in\[1\] /\1scan_in[0] /' \
-	  $(BUILD)/oce_lane/placed.def > $(BUILD)/oce_lane/crossed.def
-	! python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk --require-chains $(BUILD)/oce_lane/crossed.def
+	  $(BUILD)/$(LANE_LEVEL)/placed.def > $(BUILD)/$(LANE_LEVEL)/crossed.def
+	! python3 scripts/check_floorplan.py --config flow/$(LANE_LEVEL)/config.mk --require-chains $(BUILD)/$(LANE_LEVEL)/crossed.def
 	awk '/^cell/ && ++count == 2 { held = $$0; next } { print } /^cell/ && held != "" { print held; held = "" }' \
-	  $(call results,oce_lane)/oce_lane.chains > $(BUILD)/oce_lane/reordered.chains
-	! python3 scripts/check_floorplan.py --config flow/oce_lane/config.mk --require-chains \
-	  --chains $(BUILD)/oce_lane/reordered.chains $(BUILD)/oce_lane/placed.def
+	  $(call results,$(LANE_LEVEL))/oce_lane.chains > $(BUILD)/$(LANE_LEVEL)/reordered.chains
+	! python3 scripts/check_floorplan.py --config flow/$(LANE_LEVEL)/config.mk --require-chains \
+	  --chains $(BUILD)/$(LANE_LEVEL)/reordered.chains $(BUILD)/$(LANE_LEVEL)/placed.def
 
 # top
 # The netlist alone needs no lane views, so CI can build it without placing the lane.
 netlist-top:
-	$(top) $(call results,helmond_oce)/1_2_yosys.v
-	cp $(call results,helmond_oce)/1_2_yosys.v $(BUILD)/helmond_oce/synth.v
+	$(top) $(call results,$(TOP_LEVEL))/1_2_yosys.v
+	cp $(call results,$(TOP_LEVEL))/1_2_yosys.v $(BUILD)/$(TOP_LEVEL)/synth.v
 
 synth-top: netlist-top
 	$(top) synth
@@ -174,63 +180,72 @@ floorplan-top: synth-top
 
 place-top: floorplan-top
 	$(top) place
-	cp $(call results,helmond_oce)/3_place.odb $(BUILD)/helmond_oce/placed.odb
+	cp $(call results,$(TOP_LEVEL))/3_place.odb $(BUILD)/$(TOP_LEVEL)/placed.odb
 
 cts-top: place-top
 	$(top) cts
-	cp $(call results,helmond_oce)/4_cts.odb $(BUILD)/helmond_oce/cts.odb
+	cp $(call results,$(TOP_LEVEL))/4_cts.odb $(BUILD)/$(TOP_LEVEL)/cts.odb
 
 route-top: cts-top
 	$(top) route
-	cp $(call results,helmond_oce)/5_route.odb $(BUILD)/helmond_oce/routed.odb
+	cp $(call results,$(TOP_LEVEL))/5_route.odb $(BUILD)/$(TOP_LEVEL)/routed.odb
 
 final-top: route-top
 	$(top) finish
-	cp $(call results,helmond_oce)/6_final.odb $(BUILD)/helmond_oce/final.odb
-	cp $(call results,helmond_oce)/6_final.gds $(BUILD)/helmond_oce/final.gds
-	cp $(call results,helmond_oce)/6_final.v $(BUILD)/helmond_oce/final.v
-	cp $(call results,helmond_oce)/6_final.spef $(BUILD)/helmond_oce/final.spef
+	cp $(call results,$(TOP_LEVEL))/6_final.odb $(BUILD)/$(TOP_LEVEL)/final.odb
+	cp $(call results,$(TOP_LEVEL))/6_final.gds $(BUILD)/$(TOP_LEVEL)/final.gds
+	cp $(call results,$(TOP_LEVEL))/6_final.v $(BUILD)/$(TOP_LEVEL)/final.v
+	cp $(call results,$(TOP_LEVEL))/6_final.spef $(BUILD)/$(TOP_LEVEL)/final.spef
 
 # The bumps' source points for sign-off follow the core and the M9 straps, so they are written
 # again from the routed top whenever either changes, and committed.
 bump-sources:
-	BUMP_DB=$(BUILD)/helmond_oce/final.odb BUMP_OUT=signoff/helmond_oce.bumps.toml \
+	BUMP_DB=$(BUILD)/$(TOP_LEVEL)/final.odb BUMP_OUT=signoff/$(TOP_LEVEL).bumps.toml \
 	  openroad -no_splash -exit scripts/bump_sources.tcl
 
 signoff-top: final-top
 	mkdir -p $(BUILD)/signoff
-	$(call signoff,helmond_oce,$(SIGNOFF_ARGS),top)
+	$(call signoff,$(TOP_LEVEL),$(SIGNOFF_ARGS),top)
+
+# core_clk at each lane pin after the trunks are built, at SS, TT and FF, on placement estimates
+TRUNK_STAGE ?= 4_cts
+trunk-report:
+	for corner in slow typical fast; do \
+	  $(top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_report.tcl RUN_LOG_NAME_STEM=trunks_$$corner \
+	    REPORT_STAGE=$(TRUNK_STAGE) CORNERS=$$corner \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(LANE_VIEWS)/oce_lane_typical.lib' || exit 1; \
+	done
 
 report-top:
 	$(top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place REPORT_STAGE=3_place
 
 check-place-top:
-	$(call check_place,helmond_oce,$(BUILD)/helmond_oce/placed.odb)
+	$(call check_place,$(TOP_LEVEL),$(BUILD)/$(TOP_LEVEL)/placed.odb)
 
 # The lanes count with the cells and memories inside them, not with their outlines.
 check-floorplan-top:
-	python3 scripts/check_floorplan.py --config flow/helmond_oce/config.mk \
-	  --lef $(call results,oce_lane)/oce_lane.lef --inner $(BUILD)/oce_lane/placed.odb \
-	  --require-chains --chains $(call results,helmond_oce)/helmond_oce.chains \
-	  --chains $(call results,oce_lane)/oce_lane.chains $(BUILD)/helmond_oce/placed.odb
+	python3 scripts/check_floorplan.py --config flow/$(TOP_LEVEL)/config.mk \
+	  --lef $(call results,$(LANE_LEVEL))/oce_lane.lef --inner $(BUILD)/$(LANE_LEVEL)/placed.odb \
+	  --require-chains --chains $(call results,$(TOP_LEVEL))/$(TOP_LEVEL).chains \
+	  --chains $(call results,$(LANE_LEVEL))/oce_lane.chains $(BUILD)/$(TOP_LEVEL)/placed.odb
 
 # the routed top with both lanes, and the shares over all three netlists
 check-final-top:
-	python3 scripts/check_floorplan.py --config flow/helmond_oce/config.mk --final \
-	  --lef $(BUILD)/oce_lane/oce_lane.lef --inner $(BUILD)/oce_lane/final.odb \
-	  --require-chains --chains $(call results,helmond_oce)/helmond_oce.chains \
-	  --chains $(call results,oce_lane)/oce_lane.chains $(BUILD)/helmond_oce/final.odb
+	python3 scripts/check_floorplan.py --config flow/$(TOP_LEVEL)/config.mk --final \
+	  --lef $(BUILD)/$(LANE_LEVEL)/oce_lane.lef --inner $(BUILD)/$(LANE_LEVEL)/final.odb \
+	  --require-chains --chains $(call results,$(TOP_LEVEL))/$(TOP_LEVEL).chains \
+	  --chains $(call results,$(LANE_LEVEL))/oce_lane.chains $(BUILD)/$(TOP_LEVEL)/final.odb
 
 # scan shift through every chain of the routed netlists, and the faults it must reject
 scan-shift:
-	python3 scripts/scan_shift_sim.py $(call results,oce_lane)/oce_lane.chains $(BUILD)/oce_lane/final.v \
+	python3 scripts/scan_shift_sim.py $(call results,$(LANE_LEVEL))/oce_lane.chains $(BUILD)/$(LANE_LEVEL)/final.v \
 	  --work $(BUILD)/scan_shift/lane
-	python3 scripts/scan_shift_sim.py $(call results,helmond_oce)/helmond_oce.chains \
-	  $(BUILD)/helmond_oce/final.v --lane-netlist $(BUILD)/oce_lane/final.v --work $(BUILD)/scan_shift/top
+	python3 scripts/scan_shift_sim.py $(call results,$(TOP_LEVEL))/$(TOP_LEVEL).chains \
+	  $(BUILD)/$(TOP_LEVEL)/final.v --lane-netlist $(BUILD)/$(LANE_LEVEL)/final.v --work $(BUILD)/scan_shift/top
 
 scan-shift-fault:
-	tests/faults/scan_shift.sh $(call results,helmond_oce)/helmond_oce.chains $(BUILD)/helmond_oce/final.v \
-	  $(BUILD)/scan_shift/fault $(BUILD)/oce_lane/final.v
+	tests/faults/scan_shift.sh $(call results,$(TOP_LEVEL))/$(TOP_LEVEL).chains $(BUILD)/$(TOP_LEVEL)/final.v \
+	  $(BUILD)/scan_shift/fault $(BUILD)/$(LANE_LEVEL)/final.v
 
 # four-state run from the all-X state, and the two faults of tests/faults/four_state.rst
 four-state:
@@ -248,8 +263,8 @@ four-state-fault:
 	! scripts/four_state.sh --substitute $(BUILD)/four_state_fault/oce_clock_gate.sv --out $(BUILD)/four_state_fault
 
 # flat timing and clock trees of the top with its lanes, from each level's final netlist and SPEF
-flat_inputs = $(BUILD)/helmond_oce/final.v $(BUILD)/helmond_oce/final.spef $(BUILD)/oce_lane/final.v \
-	$(BUILD)/oce_lane/final.spef
+flat_inputs = $(BUILD)/$(TOP_LEVEL)/final.v $(BUILD)/$(TOP_LEVEL)/final.spef $(BUILD)/$(LANE_LEVEL)/final.v \
+	$(BUILD)/$(LANE_LEVEL)/final.spef
 
 flat-timing:
 	mkdir -p $(BUILD)/flat
@@ -270,60 +285,62 @@ flat-faults:
 	  inside && section == "*RES" && NF == 4 { $$4 = $$4 * 100; slowed++ } \
 	  $$1 == "*END" { inside = 0 } \
 	  { print } \
-	  END { exit !slowed }' $(BUILD)/oce_lane/final.spef > $(BUILD)/flat/fault/slow_leaf.spef
+	  END { exit !slowed }' $(BUILD)/$(LANE_LEVEL)/final.spef > $(BUILD)/flat/fault/slow_leaf.spef
 	sed '/^ *oce_lane \\g_lane\[1\]\.u_lane /,/;/ s/\.core_clk([^)]*)/.core_clk()/' \
-	  $(BUILD)/helmond_oce/final.v > $(BUILD)/flat/fault/cut_pin.v
+	  $(BUILD)/$(TOP_LEVEL)/final.v > $(BUILD)/flat/fault/cut_pin.v
 	grep -q '\.core_clk()' $(BUILD)/flat/fault/cut_pin.v
 
 # one fault run of flat_sta.py: report, top netlist, lane SPEF, fault name
-flat_fault = ! python3 scripts/flat_sta.py $(1) $(2) $(BUILD)/helmond_oce/final.spef $(BUILD)/oce_lane/final.v $(3) \
+flat_fault = ! python3 scripts/flat_sta.py $(1) $(2) $(BUILD)/$(TOP_LEVEL)/final.spef $(BUILD)/$(LANE_LEVEL)/final.v $(3) \
 	--out $(BUILD)/flat/fault/$(4) --corners SS --modes func | tee $(BUILD)/flat/fault/$(1)_$(4).log
 
 flat-timing-fault: flat-faults
-	$(call flat_fault,timing,$(BUILD)/helmond_oce/final.v,$(BUILD)/flat/fault/slow_leaf.spef,slow_leaf)
+	$(call flat_fault,timing,$(BUILD)/$(TOP_LEVEL)/final.v,$(BUILD)/flat/fault/slow_leaf.spef,slow_leaf)
 	grep -Eq '^FAIL (setup|hold) func SS: worst -' $(BUILD)/flat/fault/timing_slow_leaf.log
-	$(call flat_fault,timing,$(BUILD)/flat/fault/cut_pin.v,$(BUILD)/oce_lane/final.spef,cut_pin)
+	$(call flat_fault,timing,$(BUILD)/flat/fault/cut_pin.v,$(BUILD)/$(LANE_LEVEL)/final.spef,cut_pin)
 	grep -q 'registers have no clock' $(BUILD)/flat/fault/timing_cut_pin.log
 
 clock-report-fault: flat-faults
-	$(call flat_fault,clocks,$(BUILD)/helmond_oce/final.v,$(BUILD)/flat/fault/slow_leaf.spef,slow_leaf)
+	$(call flat_fault,clocks,$(BUILD)/$(TOP_LEVEL)/final.v,$(BUILD)/flat/fault/slow_leaf.spef,slow_leaf)
 	grep -q '^FAIL skew core_clk func SS' $(BUILD)/flat/fault/clocks_slow_leaf.log
-	$(call flat_fault,clocks,$(BUILD)/flat/fault/cut_pin.v,$(BUILD)/oce_lane/final.spef,cut_pin)
+	$(call flat_fault,clocks,$(BUILD)/flat/fault/cut_pin.v,$(BUILD)/$(LANE_LEVEL)/final.spef,cut_pin)
 	grep -q '^FAIL trunk core_clk g_lane\[1\]\.u_lane/core_clk SS: core_clk does not reach the pin' \
 	  $(BUILD)/flat/fault/clocks_cut_pin.log
 
 # register clock arrival in the routed lane at SS, by the clock gates on each path
 lane-clocks:
-	LANE_DIR=$(BUILD)/oce_lane openroad -no_splash -exit scripts/lane_clocks.tcl 2>&1 | tee $(BUILD)/lane_clocks.log
+	LANE_DIR=$(BUILD)/$(LANE_LEVEL) openroad -no_splash -exit scripts/lane_clocks.tcl 2>&1 | tee $(BUILD)/lane_clocks.log
 	grep -q '^LANE CLOCKS ' $(BUILD)/lane_clocks.log
 
 # Static IR drop at 1.25 times the functional and the shift workloads, by shift group. The
 # functional activity is what sign-off measured on the bench's workload at each level.
 ir-lane:
-	python3 scripts/ir_drop.py lane --odb $(BUILD)/oce_lane/final.odb --spef $(BUILD)/oce_lane/final.spef \
+	python3 scripts/ir_drop.py lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --spef $(BUILD)/$(LANE_LEVEL)/final.spef \
 	  --activity $(BUILD)/signoff/lane/activity/activity.tcl --out $(BUILD)/ir/lane
 
 ir-top: ir-lane
-	python3 scripts/ir_drop.py top --odb $(BUILD)/helmond_oce/final.odb --spef $(BUILD)/helmond_oce/final.spef \
+	python3 scripts/ir_drop.py top --odb $(BUILD)/$(TOP_LEVEL)/final.odb --spef $(BUILD)/$(TOP_LEVEL)/final.spef \
 	  --activity $(BUILD)/signoff/top/activity/activity.tcl --lane $(BUILD)/ir/lane $(BUMPS) --out $(BUILD)/ir/top
 
 # a copy of the lane with its M5 straps cut back from the context store, and bumps that miss
 # the M9 straps
 ir-fault: ir-lane
-	FAULT_FROM=$(abspath $(BUILD))/oce_lane/final.odb FAULT_TO=$(abspath $(BUILD))/ir/broken.odb \
+	FAULT_FROM=$(abspath $(BUILD))/$(LANE_LEVEL)/final.odb FAULT_TO=$(abspath $(BUILD))/ir/broken.odb \
 	  openroad -no_splash -exit scripts/ir_fault.tcl
-	! python3 scripts/ir_drop.py lane --odb $(BUILD)/ir/broken.odb --spef $(BUILD)/oce_lane/final.spef \
+	! python3 scripts/ir_drop.py lane --odb $(BUILD)/ir/broken.odb --spef $(BUILD)/$(LANE_LEVEL)/final.spef \
 	  --activity $(BUILD)/signoff/lane/activity/activity.tcl --out $(BUILD)/ir/fault
-	! python3 scripts/ir_drop.py top --odb $(BUILD)/helmond_oce/final.odb --spef $(BUILD)/helmond_oce/final.spef \
+	! python3 scripts/ir_drop.py top --odb $(BUILD)/$(TOP_LEVEL)/final.odb --spef $(BUILD)/$(TOP_LEVEL)/final.spef \
 	  --activity $(BUILD)/signoff/top/activity/activity.tcl --lane $(BUILD)/ir/lane \
 	  --bump-origin 11 5 --bump-pad 1 --out $(BUILD)/ir/top_fault
 
-# the bump grid of signoff/helmond_oce.bumps.toml, in core coordinates
-BUMPS = --bump-pitch 50 --bump-origin 7.51 5.46 --bump-pad 16
+# the bump grid of signoff/TOP_LEVEL.bumps.toml, in core coordinates
+bump_origin_helmond_oce = 7.51 5.46
+bump_origin_helmond_oce_3l = 20.2 23.28
+BUMPS = --bump-pitch 50 --bump-origin $(bump_origin_$(TOP_LEVEL)) --bump-pad 16
 
 own_checks = check-final-lane check-final-fault check-final-top scan-shift scan-shift-fault four-state \
 	four-state-fault flat-timing flat-timing-fault clock-report clock-report-fault lane-clocks ir-lane ir-top ir-fault \
-	worst-paths worst-paths-fault power-report power-report-fault ir-maps ir-maps-fault
+	worst-paths worst-paths-fault power-report power-report-fault ir-maps ir-maps-fault hold-report hold-report-fault
 
 # sign-off with the release bars, in which an open item fails
 SIGNOFF_ARGS ?=
@@ -350,25 +367,30 @@ release:
 
 # continuous integration, from a clean checkout
 ci:
-	mkdir -p $(BUILD)/signoff
-	$(MAKE) --no-print-directory -j5 ci-tests ci-signoff-top ci-signoff-lane ci-lane ci-top
+	mkdir -p $(BUILD)/signoff $(BUILD_3L)/signoff
+	$(MAKE) --no-print-directory -j7 ci-tests ci-signoff-top ci-signoff-lane ci-lane ci-top \
+	  ci-signoff-top-3l ci-signoff-lane-3l
 
 ci-tests:
 	python3 -m pytest -q tests
 
 ci-signoff-top:
-	$(call signoff,helmond_oce,$(rtl_checks),ci_top)
+	$(call signoff,$(TOP_LEVEL),$(rtl_checks),ci_top)
 
 ci-signoff-lane:
-	$(call signoff,oce_lane,$(rtl_checks),ci_lane)
+	$(call signoff,$(LANE_LEVEL),$(rtl_checks),ci_lane)
 
 ci-lane: place-lane
 	$(MAKE) --no-print-directory check-place-lane
-	$(call signoff,oce_lane,--early $(BUILD)/oce_lane/placed.odb,ci_early_lane)
+	$(call signoff,$(LANE_LEVEL),--early $(BUILD)/$(LANE_LEVEL)/placed.odb,ci_early_lane)
 	$(MAKE) --no-print-directory check-floorplan-lane check-floorplan-fault check-place-fault
 
 ci-top: netlist-top
-	$(call signoff,helmond_oce,--early $(BUILD)/helmond_oce/synth.v,ci_early_top)
+	$(call signoff,$(TOP_LEVEL),--early $(BUILD)/$(TOP_LEVEL)/synth.v,ci_early_top)
+
+# the three-lane derivative
+%-3l:
+	$(MAKE) --no-print-directory $* BUILD=$(BUILD_3L) LANE_LEVEL=oce_lane_3l TOP_LEVEL=helmond_oce_3l
 
 # hand-off set and release reports
 include $(wildcard mk/*.mk)

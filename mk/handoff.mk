@@ -12,11 +12,11 @@ handoff_corners = slow typical fast
 # The flow's own environment gives the platform's library lists, with its work folder moved
 # into the hand-off so that the build is only read. The top's configuration has no typical
 # corner, so it is added here.
-handoff_orfs = $(call orfs,helmond_oce) NUM_CORES=$(HANDOFF_THREADS) WORK_HOME=$(handoff_work) \
-	LANE_VIEWS=$(abspath $(BUILD))/oce_lane \
+handoff_orfs = $(call orfs,$(TOP_LEVEL)) NUM_CORES=$(HANDOFF_THREADS) WORK_HOME=$(handoff_work) \
+	LANE_VIEWS=$(abspath $(BUILD))/$(LANE_LEVEL) \
 	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(LANE_VIEWS)/oce_lane_typical.lib' \
 	HANDOFF=$(abspath $(HANDOFF)) HANDOFF_WORK=$(handoff_work) \
-	HANDOFF_DB=$(abspath $(BUILD))/helmond_oce/final.odb HANDOFF_SPEF=$(abspath $(BUILD))/helmond_oce/final.spef
+	HANDOFF_DB=$(abspath $(BUILD))/$(TOP_LEVEL)/final.odb HANDOFF_SPEF=$(abspath $(BUILD))/$(TOP_LEVEL)/final.spef
 
 # OpenSTA alone, in the same environment
 handoff_sta = $(handoff_orfs) OPENROAD_EXE=$$(command -v sta)
@@ -43,7 +43,7 @@ handoff-sdc:
 	mkdir -p $(HANDOFF)/sdc $(handoff_work)
 	for mode in $(handoff_modes); do \
 	  $(handoff_orfs) CORNERS='$(handoff_corners)' HANDOFF_MODE=$$mode \
-	    HANDOFF_OUT=$(abspath $(HANDOFF))/sdc/helmond_oce_$$mode.sdc \
+	    HANDOFF_OUT=$(abspath $(HANDOFF))/sdc/$(TOP_LEVEL)_$$mode.sdc \
 	    HANDOFF_WRITTEN=$(handoff_work)/project_$$mode.sdc \
 	    run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode || exit 1; \
 	done
@@ -52,29 +52,29 @@ handoff-sdc:
 handoff-views:
 	mkdir -p $(HANDOFF)/lib $(HANDOFF)/lef $(handoff_work)
 	for corner in $(handoff_corners); do \
-	  $(handoff_orfs) CORNERS=$$corner HANDOFF_SDC=$(abspath $(HANDOFF))/sdc/helmond_oce_func.sdc \
+	  $(handoff_orfs) CORNERS=$$corner HANDOFF_SDC=$(abspath $(HANDOFF))/sdc/$(TOP_LEVEL)_func.sdc \
 	    run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(addprefix $(BUILD)/oce_lane/,oce_lane_slow.lib oce_lane_typical.lib oce_lane_fast.lib) $(HANDOFF)/lib/
-	cp $(BUILD)/oce_lane/oce_lane.lef $(HANDOFF)/lef/
+	cp $(addprefix $(BUILD)/$(LANE_LEVEL)/,oce_lane_slow.lib oce_lane_typical.lib oce_lane_fast.lib) $(HANDOFF)/lib/
+	cp $(BUILD)/$(LANE_LEVEL)/oce_lane.lef $(HANDOFF)/lef/
 
 handoff-layout:
 	mkdir -p $(HANDOFF)/gds
-	python3 scripts/handoff_gds.py $(BUILD)/helmond_oce/final.gds
-	cp $(BUILD)/helmond_oce/final.gds $(HANDOFF)/gds/helmond_oce.gds
+	python3 scripts/handoff_gds.py $(BUILD)/$(TOP_LEVEL)/final.gds
+	cp $(BUILD)/$(TOP_LEVEL)/final.gds $(HANDOFF)/gds/$(TOP_LEVEL).gds
 
 handoff-netlists:
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF)/spef
-	cp $(BUILD)/helmond_oce/final.v $(HANDOFF)/netlist/helmond_oce.v
-	cp $(BUILD)/oce_lane/final.v $(HANDOFF)/netlist/oce_lane.v
-	cp $(BUILD)/helmond_oce/final.spef $(HANDOFF)/spef/helmond_oce.spef
-	cp $(BUILD)/oce_lane/final.spef $(HANDOFF)/spef/oce_lane.spef
+	cp $(BUILD)/$(TOP_LEVEL)/final.v $(HANDOFF)/netlist/$(TOP_LEVEL).v
+	cp $(BUILD)/$(LANE_LEVEL)/final.v $(HANDOFF)/netlist/oce_lane.v
+	cp $(BUILD)/$(TOP_LEVEL)/final.spef $(HANDOFF)/spef/helmond_oce.spef
+	cp $(BUILD)/$(LANE_LEVEL)/final.spef $(HANDOFF)/spef/oce_lane.spef
 
 # chains traced through the routed netlists and held to the definitions written at stitching
 handoff-chains:
 	mkdir -p $(HANDOFF)/scan
-	python3 scripts/handoff_chains.py $(BUILD)/helmond_oce/final.v $(BUILD)/oce_lane/final.v \
-	  --chains $(call results,helmond_oce)/helmond_oce.chains --lane-chains $(call results,oce_lane)/oce_lane.chains \
+	python3 scripts/handoff_chains.py $(BUILD)/$(TOP_LEVEL)/final.v $(BUILD)/$(LANE_LEVEL)/final.v \
+	  --chains $(call results,$(TOP_LEVEL))/$(TOP_LEVEL).chains --lane-chains $(call results,$(LANE_LEVEL))/oce_lane.chains \
 	  --out $(HANDOFF)/scan
 
 # static IR drop of both levels, both workloads and both rails
@@ -115,53 +115,53 @@ handoff-fault:
 	mkdir -p $(handoff_fault)/set $(handoff_fault)/work
 	for view in lib lef sdc netlist; do cp -as $(abspath $(HANDOFF))/$$view $(handoff_fault)/set/ || exit 1; done
 	cp $(handoff_work)/ports.tsv $(handoff_work)/project_func.sdc $(handoff_fault)/work/
-	head -c $$(( $$(stat -c %s $(HANDOFF)/lib/helmond_oce_fast.lib) / 2 )) $(HANDOFF)/lib/helmond_oce_fast.lib \
+	head -c $$(( $$(stat -c %s $(HANDOFF)/lib/$(TOP_LEVEL)_fast.lib) / 2 )) $(HANDOFF)/lib/$(TOP_LEVEL)_fast.lib \
 	  > $(handoff_fault)/cut.lib
-	mv -f $(handoff_fault)/cut.lib $(handoff_fault)/set/lib/helmond_oce_fast.lib
+	mv -f $(handoff_fault)/cut.lib $(handoff_fault)/set/lib/$(TOP_LEVEL)_fast.lib
 	! $(handoff_orfs) HANDOFF_SET=$(handoff_fault)/set HANDOFF_WORK=$(handoff_fault)/work HANDOFF_STEP=block \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=fault_liberty > $(handoff_fault)/liberty.log
 	grep -q '^FAIL  fast Liberty: ' $(handoff_fault)/liberty.log
-	cp $(HANDOFF)/lib/helmond_oce_fast.lib $(handoff_fault)/whole.lib
-	mv -f $(handoff_fault)/whole.lib $(handoff_fault)/set/lib/helmond_oce_fast.lib
+	cp $(HANDOFF)/lib/$(TOP_LEVEL)_fast.lib $(handoff_fault)/whole.lib
+	mv -f $(handoff_fault)/whole.lib $(handoff_fault)/set/lib/$(TOP_LEVEL)_fast.lib
 	awk '/^  OBS/ { inside = 1 } inside && /LAYER M9 ;/ { skip = 1; next } skip && /RECT/ { next } { skip = 0; print }' \
-	  $(HANDOFF)/lef/helmond_oce.lef > $(handoff_fault)/open.lef
-	! cmp -s $(HANDOFF)/lef/helmond_oce.lef $(handoff_fault)/open.lef
-	mv -f $(handoff_fault)/open.lef $(handoff_fault)/set/lef/helmond_oce.lef
+	  $(HANDOFF)/lef/$(TOP_LEVEL).lef > $(handoff_fault)/open.lef
+	! cmp -s $(HANDOFF)/lef/$(TOP_LEVEL).lef $(handoff_fault)/open.lef
+	mv -f $(handoff_fault)/open.lef $(handoff_fault)/set/lef/$(TOP_LEVEL).lef
 	! $(handoff_orfs) HANDOFF_SET=$(handoff_fault)/set HANDOFF_WORK=$(handoff_fault)/work HANDOFF_STEP=block \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=fault_lef > $(handoff_fault)/lef.log
 	grep -q '^FAIL  LEF has no obstruction on M9$$' $(handoff_fault)/lef.log
 	awk '/^  OBS/ { inside = 1 } inside && /LAYER M4 ;/ { layer = 1; print; next } \
-	  layer && /RECT/ { $$5 -= 1; layer = 0 } { print }' $(HANDOFF)/lef/helmond_oce.lef > $(handoff_fault)/short.lef
-	! cmp -s $(HANDOFF)/lef/helmond_oce.lef $(handoff_fault)/short.lef
-	mv -f $(handoff_fault)/short.lef $(handoff_fault)/set/lef/helmond_oce.lef
+	  layer && /RECT/ { $$5 -= 1; layer = 0 } { print }' $(HANDOFF)/lef/$(TOP_LEVEL).lef > $(handoff_fault)/short.lef
+	! cmp -s $(HANDOFF)/lef/$(TOP_LEVEL).lef $(handoff_fault)/short.lef
+	mv -f $(handoff_fault)/short.lef $(handoff_fault)/set/lef/$(TOP_LEVEL).lef
 	! $(handoff_orfs) HANDOFF_SET=$(handoff_fault)/set HANDOFF_WORK=$(handoff_fault)/work HANDOFF_STEP=block \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=fault_lef_short > $(handoff_fault)/lef_short.log
 	grep -q '^FAIL  LEF obstruction on M4 leaves the outline open at x 0 to ' $(handoff_fault)/lef_short.log
-	sed 's/\[get_ports core_rst_n\]/[get_ports core_reset_n]/' $(HANDOFF)/sdc/helmond_oce_func.sdc > $(handoff_fault)/port.sdc
+	sed 's/\[get_ports core_rst_n\]/[get_ports core_reset_n]/' $(HANDOFF)/sdc/$(TOP_LEVEL)_func.sdc > $(handoff_fault)/port.sdc
 	grep -q 'core_reset_n' $(handoff_fault)/port.sdc
-	mv -f $(handoff_fault)/port.sdc $(handoff_fault)/set/sdc/helmond_oce_func.sdc
+	mv -f $(handoff_fault)/port.sdc $(handoff_fault)/set/sdc/$(TOP_LEVEL)_func.sdc
 	$(call handoff_sdc_fault,sdc_port)
 	grep -q "^FAIL  func constraints: .*port 'core_reset_n' not found" $(handoff_fault)/sdc_port.log
 	sed 's/set_input_delay {\*}$$core -max 500 /set_input_delay {*}$$core -max 600 /' \
-	  $(HANDOFF)/sdc/helmond_oce_func.sdc > $(handoff_fault)/budget.sdc
+	  $(HANDOFF)/sdc/$(TOP_LEVEL)_func.sdc > $(handoff_fault)/budget.sdc
 	grep -q -- '-max 600 ' $(handoff_fault)/budget.sdc
-	mv -f $(handoff_fault)/budget.sdc $(handoff_fault)/set/sdc/helmond_oce_func.sdc
+	mv -f $(handoff_fault)/budget.sdc $(handoff_fault)/set/sdc/$(TOP_LEVEL)_func.sdc
 	$(call handoff_sdc_fault,sdc_budget)
 	grep -q '^FAIL  func constraints differ from the project constraints' $(handoff_fault)/sdc_budget.log
-	sed 's/^ oce_lane \\g_lane\[1\]\.u_lane / oce_lanes \\g_lane[1].u_lane /' $(HANDOFF)/netlist/helmond_oce.v \
+	sed 's/^ oce_lane \\g_lane\[1\]\.u_lane / oce_lanes \\g_lane[1].u_lane /' $(HANDOFF)/netlist/$(TOP_LEVEL).v \
 	  > $(handoff_fault)/renamed.v
 	grep -q '^ oce_lanes ' $(handoff_fault)/renamed.v
-	mv -f $(handoff_fault)/renamed.v $(handoff_fault)/set/netlist/helmond_oce.v
+	mv -f $(handoff_fault)/renamed.v $(handoff_fault)/set/netlist/$(TOP_LEVEL).v
 	! $(handoff_orfs) HANDOFF_SET=$(handoff_fault)/set HANDOFF_WORK=$(handoff_fault)/work HANDOFF_STEP=netlist \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/handoff_check.tcl RUN_LOG_NAME_STEM=fault_netlist > $(handoff_fault)/netlist.log
 	grep -q '^FAIL  top netlist: .*oce_lanes' $(handoff_fault)/netlist.log
 	awk '/^cell/ && ++count == 2 { held = $$0; next } { print } /^cell/ && held != "" { print held; held = "" }' \
-	  $(call results,helmond_oce)/helmond_oce.chains > $(handoff_fault)/reordered.chains
-	! python3 scripts/handoff_chains.py $(BUILD)/helmond_oce/final.v $(BUILD)/oce_lane/final.v \
-	  --chains $(handoff_fault)/reordered.chains --lane-chains $(call results,oce_lane)/oce_lane.chains \
+	  $(call results,$(TOP_LEVEL))/$(TOP_LEVEL).chains > $(handoff_fault)/reordered.chains
+	! python3 scripts/handoff_chains.py $(BUILD)/$(TOP_LEVEL)/final.v $(BUILD)/$(LANE_LEVEL)/final.v \
+	  --chains $(handoff_fault)/reordered.chains --lane-chains $(call results,$(LANE_LEVEL))/oce_lane.chains \
 	  --out $(handoff_fault)/scan > $(handoff_fault)/chains.log
 	grep -q '^FAIL  helmond_oce: chain 0 stage 1 is flop ' $(handoff_fault)/chains.log
 	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  layout.cell("oce_lane").clear(); layout.write(sys.argv[2])' $(HANDOFF)/gds/helmond_oce.gds $(handoff_fault)/empty.gds
+	  layout.cell("oce_lane").clear(); layout.write(sys.argv[2])' $(HANDOFF)/gds/$(TOP_LEVEL).gds $(handoff_fault)/empty.gds
 	! python3 scripts/handoff_gds.py $(handoff_fault)/empty.gds > $(handoff_fault)/gds.log
 	grep -q '^FAIL  cell oce_lane is empty$$' $(handoff_fault)/gds.log

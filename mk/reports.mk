@@ -9,7 +9,7 @@ OUT ?= $(BUILD)/reports
 SIGNOFF_SOURCES ?=
 
 # the top's chain definitions name its lockup latches, which get a table of their own
-worst_chains = $(call results,helmond_oce)/helmond_oce.chains
+worst_chains = $(call results,$(TOP_LEVEL))/$(TOP_LEVEL).chains
 
 worst-paths:
 	mkdir -p $(OUT)
@@ -63,8 +63,8 @@ worst-paths-fault:
 
 ir-maps:
 	mkdir -p $(OUT)
-	python3 scripts/ir_maps.py lane --ir $(BUILD)/ir/lane --odb $(BUILD)/oce_lane/final.odb --out $(OUT)
-	python3 scripts/ir_maps.py top --ir $(BUILD)/ir/top --lane $(BUILD)/ir/lane --odb $(BUILD)/helmond_oce/final.odb \
+	python3 scripts/ir_maps.py lane --ir $(BUILD)/ir/lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --out $(OUT)
+	python3 scripts/ir_maps.py top --ir $(BUILD)/ir/top --lane $(BUILD)/ir/lane --odb $(BUILD)/$(TOP_LEVEL)/final.odb \
 	  --out $(OUT)
 
 # Copies of the lane's IR results that the pictures must reject: a voltage that is no number,
@@ -78,15 +78,15 @@ ir-maps-fault:
 	rm $(ir_fault)/lane/VDD.own.voltage.csv
 	awk 'NR == 100 { sub(/,[^,]*$$/, ",0.69x") } { print }' $(BUILD)/ir/lane/VDD.own.voltage.csv \
 	  > $(ir_fault)/lane/VDD.own.voltage.csv
-	! python3 scripts/ir_maps.py lane --ir $(ir_fault)/lane --odb $(BUILD)/oce_lane/final.odb --out $(ir_fault)/out \
+	! python3 scripts/ir_maps.py lane --ir $(ir_fault)/lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --out $(ir_fault)/out \
 	  2> $(ir_fault)/number.log
 	grep -q 'VDD.own.voltage.csv:100: unparsed line' $(ir_fault)/number.log
 	head -1 $(BUILD)/ir/lane/VDD.own.voltage.csv > $(ir_fault)/lane/VDD.own.voltage.csv
-	! python3 scripts/ir_maps.py lane --ir $(ir_fault)/lane --odb $(BUILD)/oce_lane/final.odb --out $(ir_fault)/out \
+	! python3 scripts/ir_maps.py lane --ir $(ir_fault)/lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --out $(ir_fault)/out \
 	  2> $(ir_fault)/empty.log
 	grep -q 'VDD.own.voltage.csv holds no voltages' $(ir_fault)/empty.log
 	rm $(ir_fault)/lane/VDD.own.voltage.csv
-	! python3 scripts/ir_maps.py lane --ir $(ir_fault)/lane --odb $(BUILD)/oce_lane/final.odb --out $(ir_fault)/out \
+	! python3 scripts/ir_maps.py lane --ir $(ir_fault)/lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --out $(ir_fault)/out \
 	  2> $(ir_fault)/missing.log
 	grep -q 'missing .*VDD.own.voltage.csv' $(ir_fault)/missing.log
 
@@ -94,7 +94,7 @@ ir-maps-fault:
 # run takes some minutes, and the runs go one at a time because each uses four cores.
 DRC_SEEDS ?= 1 2 3 4
 
-level_design = $(if $(filter lane,$(1)),oce_lane,helmond_oce)
+level_design = $(if $(filter lane,$(1)),$(LANE_LEVEL),$(TOP_LEVEL))
 drc_runs = $(foreach level,lane top,$(foreach seed,$(DRC_SEEDS),$(OUT)/drc_$(level)_$(seed)/report.json))
 
 # signoff exits 1 on a DRC violation, which the window table reports, so only a run without
@@ -112,10 +112,10 @@ fi; \
 echo "DRC seed $(2) of $(1): $$(( $$(date +%s) - start )) s" | tee -a $(OUT)/drc_$(1)_$(2).log
 endef
 
-$(OUT)/drc_lane_%/report.json: $(BUILD)/oce_lane/final.gds
+$(OUT)/drc_lane_%/report.json: $(BUILD)/$(LANE_LEVEL)/final.gds
 	$(call drc_seed,lane,$*)
 
-$(OUT)/drc_top_%/report.json: $(BUILD)/helmond_oce/final.gds
+$(OUT)/drc_top_%/report.json: $(BUILD)/$(TOP_LEVEL)/final.gds
 	$(call drc_seed,top,$*)
 
 drc-seeds:
@@ -196,7 +196,7 @@ drc-seeds-fault:
 .PHONY: power-report power-report-fault
 
 power_liberty = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-power_inputs = --lane $(BUILD)/oce_lane/final.odb --top $(BUILD)/helmond_oce/final.odb \
+power_inputs = --lane $(BUILD)/$(LANE_LEVEL)/final.odb --top $(BUILD)/$(TOP_LEVEL)/final.odb \
 	--lane-report $(BUILD)/signoff/lane/report.json --top-report $(BUILD)/signoff/top/report.json \
 	--liberty $(power_liberty)
 
@@ -240,3 +240,33 @@ power-report-fault:
 	! python3 scripts/power_report.py $(power_inputs) --top $(power_fault)/final.odb --out $(power_fault)/out \
 	  2> $(power_fault)/database.log
 	grep -q 'missing .*/fault/power_report/final.odb' $(power_fault)/database.log
+
+# hold cells by level and by class
+.PHONY: hold-report hold-report-fault
+
+hold_databases = --lane $(BUILD)/$(LANE_LEVEL)/final.odb --top $(BUILD)/$(TOP_LEVEL)/final.odb
+hold_inputs = $(hold_databases) --lef $(BUILD)/$(LANE_LEVEL)/oce_lane.lef
+
+hold-report:
+	mkdir -p $(OUT)
+	python3 scripts/hold_report.py $(hold_inputs) --out $(OUT) 2>&1 | tee $(OUT)/hold_report.log
+
+# Inputs that the report must reject: a missing database, a copy of the lane with the output of
+# its first hold cell cut from its net, and a copy of the lane's LEF without its size. The last
+# passes only the damaged LEF, since a second one would decide by reading order.
+hold_fault = $(OUT)/fault/hold_report
+
+hold-report-fault:
+	rm -rf $(hold_fault)
+	mkdir -p $(hold_fault)
+	! python3 scripts/hold_report.py $(hold_inputs) --top $(hold_fault)/final.odb 2> $(hold_fault)/database.log
+	grep -q 'missing .*/fault/hold_report/final.odb' $(hold_fault)/database.log
+	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/$(LANE_LEVEL)/final.odb $(hold_fault)/lane.def > $(hold_fault)/lane_def.tcl
+	openroad -no_init -no_splash -exit $(hold_fault)/lane_def.tcl > /dev/null
+	awk '/^NETS/ { nets = 1 } nets && !done && sub(/ \( ([^ ]*\/)?hold[0-9]+ Y \)/, "") { done = 1 } { print } \
+	  END { exit !done }' $(hold_fault)/lane.def > $(hold_fault)/open.def
+	! python3 scripts/hold_report.py $(hold_inputs) --lane $(hold_fault)/open.def 2> $(hold_fault)/open.log
+	grep -q 'its output reaches no endpoint' $(hold_fault)/open.log
+	sed '/^ *SIZE /d' $(BUILD)/$(LANE_LEVEL)/oce_lane.lef > $(hold_fault)/oce_lane.lef
+	! python3 scripts/hold_report.py $(hold_databases) --lef $(hold_fault)/oce_lane.lef 2> $(hold_fault)/size.log
+	grep -q ' of $(TOP_LEVEL) (.*u_lane) has no LEF size' $(hold_fault)/size.log

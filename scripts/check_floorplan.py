@@ -48,8 +48,39 @@ LEVELS = {
         "utilization": (53.0, 4.0, "core"),
         "die": None,
         "ratio": 1.4,
+        "blocks": {"oce_lane": "oce_lane"},
+    },
+    # The derivative's lane shifts both clock pins on one clock, in 8 chains of all its flops,
+    # and its scan ports 8 to 11 are tied off.
+    "oce_lane_3l": {
+        "top_layer": "M6",
+        "edges": [("node_*", "west"), ("code_*", "east"), ("*", "south")],
+        "middle": ["core_clk"],
+        "west_end": [],
+        "chains": 8,
+        "chain_clocks": [("core_clk", 8)],
+        "clock_alias": {"array_clk": "core_clk"},
+        "lockup": False,
+        "utilization": (60.9, 4.0, "die"),
+        "die": (133.38, 58.86),
+        "ratio": None,
+    },
+    "helmond_oce_3l": {
+        "top_layer": "M7",
+        "edges": [("node_*", "west"), ("code_*", "east"), ("*", "south")],
+        "middle": [],
+        "west_end": ["core_clk", "hclk", "scan_clk_*", "core_rst_n", "hresetn"],
+        "chains": 24,
+        "chain_clocks": [("scan_clk_0", 8), ("scan_clk_1", 8), ("scan_clk_2", 8)],
+        "lockup": True,
+        "utilization": (53.0, 4.0, "core"),
+        "die": None,
+        "ratio": 1.4,
+        "blocks": {"oce_lane": "oce_lane_3l"},
     },
 }
+# the level of a hardened block inside the level being checked, set from that level
+BLOCK_LEVELS = {}
 RATIO_TOLERANCE = 0.01
 ROW_UM = 0.27
 CHANNEL_UM = 5.0
@@ -497,7 +528,7 @@ def trace_chains(netlist, level, blocks):
                 chain["problems"].append(f"chain {index} runs through a broken chain {inner} of {instance}")
                 chain["end"] = "nothing"
                 break
-            clock_pin = chain_clocks(LEVELS[master])[inner]
+            clock_pin = chain_clocks(LEVELS[BLOCK_LEVELS.get(master, master)])[inner]
             clock = netlist.scan_clock(netlist.pin_net.get((instance, clock_pin)))
             chain["stages"] += [(kind, f"{instance}/{name}", clock) for kind, name, _ in part["stages"]]
             chain["hops"][-1] += part["hops"][0]
@@ -515,6 +546,7 @@ def chain_problems(level, chains):
         clock = wanted
         latch = None
         for kind, name, stage_clock in chain["stages"]:
+            stage_clock = level.get("clock_alias", {}).get(stage_clock, stage_clock)
             if kind == "latch":
                 latch = stage_clock
                 continue
@@ -598,9 +630,10 @@ def check_scan(report, level, design, masters, require_chains, inner, definition
     blocks = {}
     traced = {}
     for name, contents in inner.items():
-        if name in LEVELS:
-            blocks[name] = trace_chains(Netlist(contents, masters), LEVELS[name], {})
-            traced[name] = (LEVELS[name], blocks[name])
+        block_level = BLOCK_LEVELS.get(name, name)
+        if block_level in LEVELS:
+            blocks[name] = trace_chains(Netlist(contents, masters), LEVELS[block_level], {})
+            traced[name] = (LEVELS[block_level], blocks[name])
     chains = trace_chains(netlist, level, blocks)
     traced[design["name"]] = (level, chains)
 
@@ -678,7 +711,8 @@ def main():
     args = parser.parse_args()
 
     settings = read_config(args.config)
-    level = LEVELS[settings["DESIGN_NAME"]]
+    level = LEVELS[settings.get("DESIGN_NICKNAME", settings["DESIGN_NAME"])]
+    BLOCK_LEVELS.update(level.get("blocks", {}))
     masters = read_lefs(glob.glob(f"{FLOW_HOME}/platforms/asap7/lef/*.lef") + args.lef)
 
     path = args.design

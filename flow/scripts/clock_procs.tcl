@@ -41,3 +41,28 @@ proc arrival {iterm clock {scene_name slow}} {
   }
   return [sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
 }
+
+# Lane K's instance, wherever the lanes sit in the hierarchy
+proc lane_instance {block index} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "oce_lane" && [regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> found]
+        && $found == $index} {
+      return $inst
+    }
+  }
+  error "no lane $index"
+}
+
+# An instance by its name below the top, or below the derivative's one wrapper
+proc instance_named {block name} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  foreach inst [$block getInsts] {
+    if {[string match */$name [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no instance $name"
+}

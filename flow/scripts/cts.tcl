@@ -113,10 +113,79 @@ foreach gate [$block getInsts] {
   } else {
     set size ICGx1
   }
-  $gate swapMaster [$db findMaster ${size}_ASAP7_75t_L]
+  if {[info exists ::env(CLOCK_GATE_VT)]} {
+    set threshold $::env(CLOCK_GATE_VT)
+  } else {
+    set threshold L
+  }
+  $gate swapMaster [$db findMaster ${size}_ASAP7_75t_$threshold]
   utl::info FLW 913 "[$gate getName] drives $registers registers as $size."
 }
 detailed_placement
+
+# The tree builder balances the ungated registers against the gated subtrees with delay buffers
+# at the root, and in the derivative's SLVT tree they came 20 ps after the gated registers
+# (run lane3l-1). Delay buffers are bypassed, first to last, while the ungated registers'
+# mean arrival stays more than half a buffer after the gated ones'.
+if {[info exists ::env(TRIM_DELAY_BUFFERS)] && $::env(TRIM_DELAY_BUFFERS)} {
+  source [file join [file dirname [info script]] clock_procs.tcl]
+  set ::clock_tree_built 1
+  source $::env(LANE_SDC)
+  set_propagated_clock [all_clocks]
+  proc sample_mean {iterms} {
+    set step [expr {max(1, [llength $iterms] / 100)}]
+    set sum 0.0
+    set count 0
+    for {set index 0} {$index < [llength $iterms]} {incr index $step} {
+      set sum [expr {$sum + [arrival [lindex $iterms $index] core_clk]}]
+      incr count
+    }
+    return [expr {$sum / $count}]
+  }
+  proc clock_pins_below {net gated} {
+    set found {}
+    if {$net eq "NULL"} { return $found }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {$gated} { set found [concat $found [clock_pins_below [[$inst findITerm GCLK] getNet] 1]] }
+      } elseif {[string match BUF* $master]} {
+        set found [concat $found [clock_pins_below [[$inst findITerm Y] getNet] $gated]]
+      } elseif {[$iterm isClocked] && [regexp {^(S?DFF|SDF)} $master]} {
+        if {$gated} { lappend found $iterm }
+      }
+    }
+    return $found
+  }
+  proc ungated_below {net} {
+    set found {}
+    if {$net eq "NULL"} { return $found }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set found [concat $found [ungated_below [[$inst findITerm Y] getNet]]]
+      } elseif {[$iterm isClocked] && [regexp {^(S?DFF|SDF)} $master]} {
+        lappend found $iterm
+      }
+    }
+    return $found
+  }
+  set root [[$block findBTerm core_clk] getNet]
+  foreach name [lsort -dictionary [lmap inst [$block getInsts] {
+      expr {[string match delaybuf_*_core_clk [$inst getName]] ? [$inst getName] : [continue]}}]] {
+    estimate_parasitics -placement
+    set ungated [sample_mean [ungated_below $root]]
+    set gated [sample_mean [clock_pins_below $root 1]]
+    set buffer [$block findInst $name]
+    if {$ungated - $gated <= 11.0} break
+    utl::info FLW 914 "Ungated registers at [format %.1f $ungated] ps, gated at [format %.1f $gated] ps."
+    bypass $buffer
+  }
+}
 
 # Port budgets count from the built tree, so the constraints are read again. The flow has
 # dropped SDC_FILE by now, hence a name of our own.

@@ -47,7 +47,10 @@ set straps {{5.4 1.54 2.06}}
 set register_pins [concat [port_names {cfg_valid cfg_write}] [port_names cfg_addr*] [port_names cfg_wdata*] \
                      [port_names {sts_valid sts_error}] [port_names sts_rdata*]]
 place_edge_pins $register_pins M5 south 1.0 [expr {$planar_west - $keepout - $channel - 1.0}] $straps
-place_edge_pins {core_clk} M5 south [expr {$middle - 0.1}] [expr {$middle + 0.1}] $straps
+if {[catch {place_edge_pins {core_clk} M5 south [expr {$middle - 0.1}] [expr {$middle + 0.1}] $straps}]} {
+  # the strap band covers the middle, so the clock takes the nearest free tracks
+  place_edge_pins {core_clk} M5 south [expr {$middle - 0.6}] [expr {$middle + 0.6}] $straps
+}
 place_edge_pins {array_clk} M5 south [expr {$middle - 2.1}] [expr {$middle - 1.9}] $straps
 place_edge_pins {core_rst_n} M5 south [expr {$middle + 2.4}] [expr {$middle + 2.6}] $straps
 set scan_pins [concat [port_names scan_en] [port_names scan_in*] [port_names scan_out*]]

@@ -9,7 +9,7 @@ if {[llength $scene] != 1} {
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/$stage.odb
-log_cmd read_sdc $::env(OCE_ROOT)/constraints/oce_lane/views.sdc
+log_cmd read_sdc $::env(OCE_ROOT)/constraints/$::env(DESIGN_NICKNAME)/views.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set built [expr {[string index $stage 0] >= 4}]

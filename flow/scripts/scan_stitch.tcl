@@ -3,23 +3,40 @@ source $::env(OCE_ROOT)/flow/scripts/scan_procs.tcl
 set block [ord::get_db_block]
 set design [$block getName]
 
-# flops by clock pin
-set groups [dict create core_clk {} array_clk {}]
-foreach flop [scan_flops $block] {
-  set root [clock_root [$flop findITerm CLK]]
-  if {![dict exists $groups $root]} {
-    error "[$flop getName] is clocked from $root, which is neither lane clock pin"
-  }
-  dict lappend groups $root $flop
+# Chain groups as pairs of the clock pins that a group takes and its number of chains. In the
+# two-lane block chains 0 to 7 take the core_clk pin and 8 to 11 the array_clk pin, while in the
+# derivative both pins shift on one clock and the lane has 8 chains of all its flops.
+if {[info exists ::env(SCAN_CHAIN_GROUPS)]} {
+  set chain_groups $::env(SCAN_CHAIN_GROUPS)
+} else {
+  set chain_groups {core_clk 8 array_clk 4}
 }
 
-# Chains 0 to 7 take the core_clk pin and 8 to 11 the array_clk pin. Bins are four rows
-# high, a few flops in each half slab.
+# flops by group
+set groups [dict create]
+set group_of [dict create]
+foreach {pins count} $chain_groups {
+  dict set groups $pins {}
+  foreach pin [split $pins ,] {
+    dict set group_of $pin $pins
+  }
+}
+foreach flop [scan_flops $block] {
+  set root [clock_root [$flop findITerm CLK]]
+  if {![dict exists $group_of $root]} {
+    error "[$flop getName] is clocked from $root, which is neither lane clock pin"
+  }
+  dict lappend groups [dict get $group_of $root] $flop
+}
+
+# Bins are four rows high, a few flops in each half slab. A chain is named after the first
+# clock pin of its group.
 set bin [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set synchronizer {_sync/meta}
 set chains {}
-foreach {clock count} {core_clk 8 array_clk 4} {
-  foreach chain [order_chains [dict get $groups $clock] $count $bin] {
+foreach {pins count} $chain_groups {
+  set clock [lindex [split $pins ,] 0]
+  foreach chain [order_chains [dict get $groups $pins] $count $bin] {
     lappend chains [list $clock [keep_off_end $chain $synchronizer]]
   }
 }

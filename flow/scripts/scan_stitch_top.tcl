@@ -29,11 +29,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Chains 0 to 15 are lane K's core_clk chains 0 to 7 in group K, and chains 16 to 23 the
-# array_clk chains 8 to 11 of both lanes in group 2.
+# With two lanes, chains 0 to 15 are lane K's core_clk chains 0 to 7 in group K, and chains
+# 16 to 23 the array_clk chains 8 to 11 of both lanes in group 2. With three, chains 8K to
+# 8K + 7 are lane K's chains 0 to 7.
 set chains {}
 for {set chain 0} {$chain < 24} {incr chain} {
-  if {$chain < 16} {
+  if {$chain < 8 * [dict size $lanes]} {
     set lane [expr {$chain / 8}]
     set lane_chain [expr {$chain % 8}]
   } else {

@@ -106,13 +106,13 @@ foreach pin_name {core_clk array_clk} {
 set latest 0
 foreach trunk $::lane_trunks {
   lassign $trunk index pin_name root end
-  set pin [[$block findInst "g_lane\\\[$index\\\].u_lane"] findITerm $pin_name]
+  set pin [[lane_instance $block $index] findITerm $pin_name]
   set latest [expr {max($latest, [arrival $pin core_clk])}]
 }
 foreach trunk $::lane_trunks {
   lassign $trunk index pin_name root end
   if {$index == $::far_lane} continue
-  set pin [[$block findInst "g_lane\\\[$index\\\].u_lane"] findITerm $pin_name]
+  set pin [[lane_instance $block $index] findITerm $pin_name]
   set root_net [$block findNet $root]
   set location [[[$root_net getFirstOutput] getInst] getLocation]
   lassign [balance [loads_of $root_net] [list $pin] core_clk $latest $location 1.0] now added
@@ -123,7 +123,7 @@ set lane_mean 0.0
 estimate_parasitics -placement
 foreach trunk $::lane_trunks {
   lassign $trunk index pin_name root end
-  set pin [[$block findInst "g_lane\\\[$index\\\].u_lane"] findITerm $pin_name]
+  set pin [[lane_instance $block $index] findITerm $pin_name]
   set lane_mean [expr {$lane_mean + [arrival $pin core_clk] + $internal($pin_name)}]
 }
 set lane_mean [expr {$lane_mean / [llength $::lane_trunks]}]
@@ -131,7 +131,7 @@ utl::info FLW 922 "Lanes' mean register arrival [format %.1f $lane_mean] ps at t
 
 # The shared registers and each lane's reset synchronizer are balanced to the lanes' mean,
 # which the port budgets and the paths into the lanes count from.
-set shared_mux [$block findInst u_shared_clock_mux/u_mux]
+set shared_mux [instance_named $block u_shared_clock_mux/u_mux]
 set shared_net [[$shared_mux findITerm Y] getNet]
 lassign [balance [loads_of $shared_net] [registers_below $shared_net] core_clk $lane_mean \
            [$shared_mux getLocation]] now added
@@ -149,9 +149,9 @@ foreach trunk $::lane_trunks {
 
 # In shift and capture the bus registers take scan_clk_0 or core_clk through the second
 # multiplexer, which is delayed to lane 0's registers on scan_clk_0.
-set lane_pin [[$block findInst "g_lane\\\[0\\\].u_lane"] findITerm core_clk]
+set lane_pin [[lane_instance $block 0] findITerm core_clk]
 set target [expr {[arrival $lane_pin scan_clk_0] + $internal(core_clk)}]
-set bus_mux [$block findInst u_bus_clock_mux/u_mux]
+set bus_mux [instance_named $block u_bus_clock_mux/u_mux]
 lassign [balance [list [$bus_mux findITerm B1]] [registers_below [[$bus_mux findITerm Y] getNet]] scan_clk_0 \
            $target [$bus_mux getLocation]] now added
 utl::info FLW 925 "Bus registers on scan_clk_0 at [format %.1f $now] ps against [format %.1f $target] ps\

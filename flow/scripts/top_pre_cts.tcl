@@ -1,6 +1,10 @@
 # Clock wires run on M5 and above, while the platform estimates them at 51 ohm/um, far above
 # M5's 19, which lengthens every trunk.
-set_wire_rc -clock -layer M5
+if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+} else {
+  set_wire_rc -clock -layer M5
+}
 
 source [file join [file dirname [info script]] clock_procs.tcl]
 
@@ -94,7 +98,12 @@ foreach lane_inst $lanes {
         lappend sinks $iterm
       }
     }
+    set master $trunk_master
+    if {[info exists ::env(LONG_TRUNK_MASTER)] && $length > $stage * 2} {
+      set master [$db findMaster $::env(LONG_TRUNK_MASTER)]
+    }
     set input $net
+    set before_last $net
     for {set number 0} {$number < $count} {incr number} {
       set along [expr {$number * $length / $count}]
       foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
@@ -107,15 +116,24 @@ foreach lane_inst $lanes {
         }
         set along [expr {$along - $leg}]
       }
-      set buffer [insert_clock_buffer $trunk_master trunk_${index}_${pin_name}_$number \
+      set buffer [insert_clock_buffer $master trunk_${index}_${pin_name}_$number \
                     [list $buffer_x $buffer_y] $input {}]
+      set before_last $input
       set input [[$buffer findITerm Y] getNet]
     }
     foreach iterm $sinks {
       $iterm disconnect
-      $iterm connect $input
+      if {[info exists ::env(TRUNK_SIDE_LOADS_EARLY)] && $::env(TRUNK_SIDE_LOADS_EARLY) && $iterm ne $pin} {
+        $iterm connect $before_last
+      } else {
+        $iterm connect $input
+      }
     }
-    lappend ::lane_trunks [list $index $pin_name [$net getName] [$input getName]]
+    set side_net $input
+    if {[info exists ::env(TRUNK_SIDE_LOADS_EARLY)] && $::env(TRUNK_SIDE_LOADS_EARLY)} {
+      set side_net $before_last
+    }
+    lappend ::lane_trunks [list $index $pin_name [$net getName] [$side_net getName]]
     utl::info FLW 920 "Lane $index $pin_name: trunk of $count buffers over [expr {$length / $dbu}] um."
     dict lappend lane_muxes $index $mux
     if {$length > $far_length} {

@@ -1,0 +1,121 @@
+{
+  "top": "helmond_oce_3l",
+  "files": [
+    "rtl/lib/oce_clock_gate.sv",
+    "rtl/lib/oce_sram_256x32.sv",
+    "rtl/lib/oce_regfile_128x64.sv",
+    "rtl/lane/oce_queue.sv",
+    "rtl/lane/oce_prefix_adder.sv",
+    "rtl/lane/oce_carry_save_multiplier.sv",
+    "rtl/lane/oce_node_input.sv",
+    "rtl/lane/oce_prefetch.sv",
+    "rtl/lane/oce_angular.sv",
+    "rtl/lane/oce_planar.sv",
+    "rtl/lane/oce_direct.sv",
+    "rtl/lane/oce_bin_sequencer.sv",
+    "rtl/lane/oce_coder.sv",
+    "rtl/lane/oce_packer_fifo.sv",
+    "rtl/lane/oce_packer.sv",
+    "rtl/lane/oce_lane_regs.sv",
+    "rtl/lane/oce_lane.sv",
+    "rtl/lib/oce_sync2.sv",
+    "rtl/lib/oce_reset_sync.sv",
+    "rtl/lib/oce_clock_mux.sv",
+    "rtl/lib/oce_lockup_latch.sv",
+    "rtl/top/oce_ahb_slave.sv",
+    "rtl/top/oce_bridge.sv",
+    "rtl/top/helmond_oce.sv",
+    "rtl/top3l/helmond_oce_3l.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.1765,
+      "target_ns": 1.1765
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "scan_clk_0",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk_1",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk_2",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "helmond_oce_tb",
+    "files": [
+      "tb/helmond_oce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases_3l"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=carry",
+      "+test=back_to_back",
+      "+test=siblings",
+      "+test=ctx_reuse",
+      "+test=reload",
+      "+test=ahb_errors",
+      "+test=direct_shallow",
+      "+test=capture"
+    ],
+    "defines": {
+      "OCE_LANES": "3",
+      "OCE_TOP": "helmond_oce_3l"
+    }
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/oce_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "oce_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/helmond_oce_3l/config.mk",
+    "sdc": [
+      "constraints/helmond_oce_3l/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_bins_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
