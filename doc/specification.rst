@@ -437,6 +437,33 @@ The derivation is given in the Helmond-OCE implementation document, under Outlin
 A later change to the RTL needs a reason from a report, a review finding or a failing test, given in its commit, and CI runs the coverage check from the freeze on.
 The top's AHB-Lite slave changed once after the freeze, in commit 373a0ca, so that ``hreadyout`` and ``hresp`` are driven from registers and ``hresetn`` takes the AHB-Lite input budget (Helmond-OCE design review, DR-28).
 
+Three-lane derivative
+=====================
+
+The derivative ``helmond_oce_3l`` is the frozen RTL with ``LANES`` = 3.
+The thin module ``helmond_oce_3l`` (``rtl/top3l/helmond_oce_3l.sv``) instantiates ``helmond_oce`` with three lanes and adds no logic, so its node stream is 192 bits wide and its code stream 96 bits.
+Each lane is the hardened ``oce_lane`` cell of the level ``oce_lane_3l``, whose outline, floorplan, grid, chains and tree differ from the two-lane block's cell of the same name.
+In shift, both clock pins of lane K take ``scan_clk_K``, and the lane's 8 chains (scan ports 0 to 7) form chains 8K to 8K + 7 of the top, with its scan ports 8 to 11 tied off.
+The block's throughput is three bins per ``core_clk`` cycle, 2.55 Gbins/s at 850 MHz.
+
+The outline follows the rule above, 53% utilization of a 1.4:1 core, taller than wide, over the cells of both levels and the 12 SRAMs as placed with scan flops and chains (3,448.4 um2 of cells in the lane and 283.1 um2 in the top, 27,606 um2 of core in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline of the derivative
+     - width (um)
+     - height (um)
+   * - die
+     - 142.56
+     - 198.72
+   * - core
+     - 140.40
+     - 196.56
+   * - lane partition ``oce_lane_3l``
+     - 133.38
+     - 58.86
+
 Release 1.0
 ===========
 

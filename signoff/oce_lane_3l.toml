@@ -40,6 +40,16 @@ what = "unread_input"
 names = ["cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no lane register has a field in bits 31:30"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]"]
+reason = "in the derivative the lane has 8 chains, and scan ports 8 to 11 are tied off at the top"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]"]
+reason = "in the derivative the lane has 8 chains, and scan ports 8 to 11 stay tied low as the RTL has them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

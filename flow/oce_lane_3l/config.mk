@@ -55,6 +55,8 @@ export PLACE_DENSITY = 0.62
 # chains are stitched after global placement, so repair buffers the scan nets. Both clock
 # pins shift on the lane's own clock, so the lane has 8 chains of all its flops.
 export SCAN_CHAIN_GROUPS = core_clk,array_clk 8
+# each chain enters through a buffer at its scan_in pin, like every other port
+export SCAN_IN_BUFFERS = 1
 export POST_GLOBAL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/post_detail_place.tcl
 # every port buffer beside its pin, so that the timing view shows no wire behind a pin

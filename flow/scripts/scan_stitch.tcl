@@ -46,7 +46,19 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set index 0
 foreach item $chains {
   lassign $item clock chain
-  set last [stitch $block [port_net $block scan_in\[$index\]] $chain]
+  set first_net [port_net $block scan_in\[$index\]]
+  if {[info exists ::env(SCAN_IN_BUFFERS)] && $::env(SCAN_IN_BUFFERS)} {
+    set buffer [odb::dbInst_create $block $buffer_master scan_in${index}_buffer]
+    set box [[$block findBTerm scan_in\[$index\]] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block scan_in${index}_buffered]
+    [$buffer findITerm A] connect $first_net
+    [$buffer findITerm Y] connect $buffered
+    set first_net $buffered
+  }
+  set last [stitch $block $first_net $chain]
   buffer_port $block scan_out\[$index\] $last $buffer_master
   incr index
 }

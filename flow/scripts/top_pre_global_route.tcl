@@ -6,6 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+# In the derivative the top's clock nets route on M6 and M7 and need no such channel.
+if {[info exists ::env(MIN_CLK_ROUTING_LAYER)] && $::env(MIN_CLK_ROUTING_LAYER) in {M6 M7}} {
+  return
+}
 set lowest {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "oce_lane"} {

@@ -1,0 +1,121 @@
+==========
+derivative
+==========
+
+The first runs of the three-lane derivative, ``oce_lane_3l`` and ``helmond_oce_3l``, from commit 7875ffa onwards.
+Each ran on the flow's own SDC at SS for setup and FF for hold unless sign-off is named.
+
+Outline
+=======
+
+Run lane3l-place placed the lane in the plan's estimated strip (133.596 x 58.86 um) with scan flops and its 8 chains stitched, and run top3l-place placed the top with the lane's placed abstract.
+
+.. code-block:: text
+
+   lane   cells 3,448.4 um2   memories 1,334.3 um2   (4 SRAMs)
+   top    cells   283.1 um2   (4,544 instances, taps included)
+
+At 53% over the cells of both levels and the 12 SRAMs the core is (3 x 3,448.4 + 283.1 + 3 x 1,334.3) / 0.53 = 27,606 um2, or 140.42 x 196.59 um at 1.4:1.
+It is set to 2,600 sites by 728 rows, 140.40 x 196.56 um (27,597 um2, 53.0%, 1.400:1), and the die to 142.56 x 198.72 um (28,329.5 um2, height over width 1.394), inside the locked goals of 27,900 to 29,250 um2 and 1.38 to 1.42.
+The lane strip keeps the two-lane block's margins: 7.02 um narrower than the core (2,470 sites, 133.38 um) and 218 rows (58.86 um), which the three lanes, the 12 um shared strip and two channels fill with 0.54 um to spare.
+The lane then fills its strip at 60.9%.
+
+The first floorplan at the final outline stopped, because the middle of the 133.38 um strip (66.69 um) lies in the band of M5 straps that the south pins keep out of.
+The clock pin now takes the nearest free track within 0.6 um of the middle when no track within 0.1 um is free (66.97 um here), which leaves the two-lane block's pins where they were.
+
+Trunks
+======
+
+Runs top3l-trunks-1 and 2 built the top's trunks and tree on the placed top with the lane's views from its tree stage, and timed each lane pin from the ``core_clk`` port in a session per corner (``make trunk-report-3l``, placement parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - trunks
+     - far lane core_clk / array_clk at SS (ps)
+     - lane pins at SS (ps)
+     - at TT (ps)
+     - at FF (ps)
+   * - top3l-trunks-1
+     - as release 1.1: BUFx12f every 75 um, clock wires on M4 to M7
+     - 144.2 / 127.0
+     - 127.0 to 144.2
+     - 100.2 to 118.1
+     - 81.4 to 104.3
+   * - top3l-trunks-2
+     - BUFx16f on trunks over two stages, clock wires on M6 and M7, reset synchronizer one stage earlier
+     - 133.3 / 126.0
+     - 126.0 to 138.2
+     - 99.3 to 105.5
+     - 80.5 to 91.1
+
+In top3l-trunks-1 the last stage of lane 2's ``core_clk`` trunk took 28 ps, against 12 ps on its ``array_clk`` trunk, for the wire to the reset synchronizer hung on the same net.
+The plan's split of 145 ps to any lane pin and 185 ps inside the lane stands: top3l-trunks-2 leaves 11.7 ps to the far pin on placement estimates, and the lane pins are within 12 ps at SS, 6 ps at TT and 11 ps at FF, against the 30 ps budget.
+Routing adds to the trunks (8 to 18 ps in release 1.1 before M2 was taken out of the channel), so the routed figure is still to be read.
+
+Lane
+====
+
+Run lane3l-1 built the lane from synthesis to GDS on 10 threads, with SLVT clock buffers and gates, the M5 straps at half pitch, and every port buffer placed at its pin (181 buffers).
+Sign-off (``make signoff-lane-3l``) failed on three items:
+
+.. code-block:: text
+
+   fail constant_output: scan_out[8] to scan_out[11]
+   fail unread_input: scan_in[8] to scan_in[11]
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[3]
+   SIGNOFF FAIL oce_lane_3l (not signed off): 25 passed; failed: structure, electrical, record
+
+Record had no figures of the derivative to compare with.
+The first two are the tied-off scan ports, now listed under ``[[allow]]`` with their reason.
+The two scan inputs met the first flop of their chain directly, since the hold repair put no cell there, so each chain now enters through a buffer at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - lane3l-1
+     - target
+   * - func setup at SS
+     - +5.1 ps
+     - at least +15 ps
+   * - hold at FF, every mode
+     - +8.5 ps
+     - at least +5 ps
+   * - IR drop, workload
+     - 0.235%
+     - 0.4%
+   * - ``block_bins_per_kcycle``, ``lane_bins_per_kcycle``
+     - 2,995.3 and 999.3
+     - 2,940 and 980
+   * - cells at synthesis, placed
+     - 23,744 and 25,749
+     - reported
+   * - power at TT, workload
+     - 27.41 mW
+     - reported
+
+The worst setup paths run from ``u_lane_regs/request_write`` to the angular unit's ``pair_odd`` and ``pair_even`` registers.
+The tree builder had put two delay buffers (``delaybuf_0_core_clk``, ``delaybuf_1_core_clk``) ahead of the ungated registers to balance them against the gated subtrees, and in the SLVT tree they came late: ungated registers 170.2 to 192.8 ps at SS, gated ones 141.8 to 172.3 ps (``make lane-clocks-3l``), 51.1 ps of skew.
+The late launch at ``request_write`` costs those paths about 20 ps, and the latest register is 7.8 ps over the plan's 185 ps.
+After the tree, delay buffers are now bypassed while the ungated registers' mean arrival stays more than half a buffer after the gated ones'.
+Trial lane3l-tree-2, on the placement of lane3l-1, bypassed one: the means were 185.2 and 172.1 ps.
+
+Run lane3l-2 rebuilds the lane from global placement with both fixes.
+
+Top
+===
+
+Run top3l-1 built the top with the views of lane3l-1 and the trunks of top3l-trunks-2, and stopped at global routing with 1,918 overflows, and at 1,285 once M2 was given back to the channels (the trunks no longer use it).
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2      132779     22656    17.06%      2 / 0 / 284
+   M3      160607     27269    16.98%      0 / 1 / 293
+   M7       63999      3485     5.45%      1 / 8 / 602
+
+The overflow sits over the west end of lane 0 and the channel below lane 1 (x 0 to 30 um, y 50 to 90 um), in cells whose capacity is zero.
+The nets there are those that cross lane 0 from the shared strip to lanes 1 and 2: register buses (``cfg_wdata``, ``sts_rdata``) and the chain ends of lanes 1 and 2 on their way to the lockup latches in the shared strip (``scan_lockup_22`` takes lane 2's chain 6 at y = 6.3 um from y = 138 um).
+The top is not routed, and the cause is open.

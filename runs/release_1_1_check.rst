@@ -1,0 +1,86 @@
+=================
+release-1.1-check
+=================
+
+Commit ``ea08644`` was cloned into a new folder, ``build`` was linked to an empty folder, and ``make release NUM_CORES=8`` was run once.
+It took 61 minutes and ended with exit status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS helmond_oce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every own check and fault target of the release passed, and the hand-off set was built and read back.
+
+Comparison with run release-1.1
+===============================
+
+The run was compared file by file with the build of run release-1.1, whose figures the README gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - result
+   * - final netlists of both levels
+     - equal byte for byte
+   * - SPEF of both levels
+     - equal but for the ``*DATE`` line
+   * - GDS of both levels
+     - equal but for the time stamps in the header
+   * - sign-off figures (117 of the lane, 124 of the top)
+     - equal, but for the bench's wall time ``rtl_simulation_s``
+   * - flat timing, clock report, power report, IR at 1.25 times both workloads
+     - equal, line for line
+
+So every figure of release 1.1 in the README stands for a clean checkout of ``ea08644``.
+
+IR shares of release 1.1
+========================
+
+The design review (DR-44) gives each level a share of the 3% drop at 1.25 times both workloads, 2.5% at the top and 0.5% in the lane.
+The project's analysis of this run (``make ir-lane ir-top``) gives the worst figure of each level's own grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - workload
+     - VDD (%)
+     - VSS (%)
+     - share (%)
+     - result
+   * - top
+     - functional
+     - 0.517
+     - 0.617
+     - 2.5
+     - met
+   * - top
+     - shift, worst group
+     - 0.234
+     - 0.389
+     - 2.5
+     - met
+   * - lane
+     - functional
+     - 0.228
+     - 0.348
+     - 0.5
+     - met
+   * - lane
+     - shift, core_clk group
+     - 0.528
+     - 0.459
+     - 0.5
+     - missed on VDD
+   * - lane
+     - shift, array_clk group
+     - 0.042
+     - 0.043
+     - 0.5
+     - met
+
+The lane's VDD share in shift is missed by 0.028 points, at the coder's range adder (``u_coder/range_adder/_229_``, 100.22, 46.44 um).
+The block's total stays at 0.848% (shift, VSS), inside the 3% limit, and sign-off judges the functional workload only.
+This is a known miss of release 1.1, which is not rebuilt for it.
