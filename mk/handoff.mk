@@ -5,6 +5,9 @@ HANDOFF_THREADS ?= 4
 .PHONY: handoff-check handoff-fault
 
 handoff_set = gds lef lib netlist spef sdc scan ir
+
+# the top cell, and the count and size of the lanes in it, as the netlist and the lane's LEF give them
+handoff_gds = --top $(TOP_LEVEL) --netlist $(BUILD)/$(TOP_LEVEL)/final.v --lef $(BUILD)/$(LANE_LEVEL)/oce_lane.lef
 handoff_work = $(abspath $(HANDOFF))/work
 handoff_modes = func shift capture
 handoff_corners = slow typical fast
@@ -60,14 +63,14 @@ handoff-views:
 
 handoff-layout:
 	mkdir -p $(HANDOFF)/gds
-	python3 scripts/handoff_gds.py $(BUILD)/$(TOP_LEVEL)/final.gds
+	python3 scripts/handoff_gds.py $(BUILD)/$(TOP_LEVEL)/final.gds $(handoff_gds)
 	cp $(BUILD)/$(TOP_LEVEL)/final.gds $(HANDOFF)/gds/$(TOP_LEVEL).gds
 
 handoff-netlists:
 	mkdir -p $(HANDOFF)/netlist $(HANDOFF)/spef
 	cp $(BUILD)/$(TOP_LEVEL)/final.v $(HANDOFF)/netlist/$(TOP_LEVEL).v
 	cp $(BUILD)/$(LANE_LEVEL)/final.v $(HANDOFF)/netlist/oce_lane.v
-	cp $(BUILD)/$(TOP_LEVEL)/final.spef $(HANDOFF)/spef/helmond_oce.spef
+	cp $(BUILD)/$(TOP_LEVEL)/final.spef $(HANDOFF)/spef/$(TOP_LEVEL).spef
 	cp $(BUILD)/$(LANE_LEVEL)/final.spef $(HANDOFF)/spef/oce_lane.spef
 
 # chains traced through the routed netlists and held to the definitions written at stitching
@@ -148,8 +151,7 @@ handoff-fault:
 	mv -f $(handoff_fault)/budget.sdc $(handoff_fault)/set/sdc/$(TOP_LEVEL)_func.sdc
 	$(call handoff_sdc_fault,sdc_budget)
 	grep -q '^FAIL  func constraints differ from the project constraints' $(handoff_fault)/sdc_budget.log
-	sed 's/^ oce_lane \\g_lane\[1\]\.u_lane / oce_lanes \\g_lane[1].u_lane /' $(HANDOFF)/netlist/$(TOP_LEVEL).v \
-	  > $(handoff_fault)/renamed.v
+	sed '0,/^ oce_lane \\/s/^ oce_lane \\/ oce_lanes \\/' $(HANDOFF)/netlist/$(TOP_LEVEL).v > $(handoff_fault)/renamed.v
 	grep -q '^ oce_lanes ' $(handoff_fault)/renamed.v
 	mv -f $(handoff_fault)/renamed.v $(handoff_fault)/set/netlist/$(TOP_LEVEL).v
 	! $(handoff_orfs) HANDOFF_SET=$(handoff_fault)/set HANDOFF_WORK=$(handoff_fault)/work HANDOFF_STEP=netlist \
@@ -160,8 +162,8 @@ handoff-fault:
 	! python3 scripts/handoff_chains.py $(BUILD)/$(TOP_LEVEL)/final.v $(BUILD)/$(LANE_LEVEL)/final.v \
 	  --chains $(handoff_fault)/reordered.chains --lane-chains $(call results,$(LANE_LEVEL))/oce_lane.chains \
 	  --out $(handoff_fault)/scan > $(handoff_fault)/chains.log
-	grep -q '^FAIL  helmond_oce: chain 0 stage 1 is flop ' $(handoff_fault)/chains.log
+	grep -q '^FAIL  $(TOP_LEVEL): chain 0 stage 1 is flop ' $(handoff_fault)/chains.log
 	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  layout.cell("oce_lane").clear(); layout.write(sys.argv[2])' $(HANDOFF)/gds/$(TOP_LEVEL).gds $(handoff_fault)/empty.gds
-	! python3 scripts/handoff_gds.py $(handoff_fault)/empty.gds > $(handoff_fault)/gds.log
+	! python3 scripts/handoff_gds.py $(handoff_fault)/empty.gds $(handoff_gds) > $(handoff_fault)/gds.log
 	grep -q '^FAIL  cell oce_lane is empty$$' $(handoff_fault)/gds.log

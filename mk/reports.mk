@@ -63,9 +63,10 @@ worst-paths-fault:
 
 ir-maps:
 	mkdir -p $(OUT)
-	python3 scripts/ir_maps.py lane --ir $(BUILD)/ir/lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --out $(OUT)
-	python3 scripts/ir_maps.py top --ir $(BUILD)/ir/top --lane $(BUILD)/ir/lane --odb $(BUILD)/$(TOP_LEVEL)/final.odb \
+	python3 scripts/ir_maps.py lane --ir $(BUILD)/ir/lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --name $(LANE_LEVEL) \
 	  --out $(OUT)
+	python3 scripts/ir_maps.py top --ir $(BUILD)/ir/top --lane $(BUILD)/ir/lane --odb $(BUILD)/$(TOP_LEVEL)/final.odb \
+	  --name $(TOP_LEVEL) --out $(OUT)
 
 # Copies of the lane's IR results that the pictures must reject: a voltage that is no number,
 # a solution with its header alone, and a missing one.
@@ -75,20 +76,20 @@ ir-maps-fault:
 	rm -rf $(ir_fault)
 	mkdir -p $(ir_fault)
 	cp -rs $(abspath $(BUILD))/ir/lane $(ir_fault)/
-	rm $(ir_fault)/lane/VDD.own.voltage.csv
-	awk 'NR == 100 { sub(/,[^,]*$$/, ",0.69x") } { print }' $(BUILD)/ir/lane/VDD.own.voltage.csv \
-	  > $(ir_fault)/lane/VDD.own.voltage.csv
+	rm $(ir_fault)/lane/VDD.all.voltage.csv
+	awk 'NR == 100 { sub(/,[^,]*$$/, ",0.69x") } { print }' $(BUILD)/ir/lane/VDD.all.voltage.csv \
+	  > $(ir_fault)/lane/VDD.all.voltage.csv
 	! python3 scripts/ir_maps.py lane --ir $(ir_fault)/lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --out $(ir_fault)/out \
 	  2> $(ir_fault)/number.log
-	grep -q 'VDD.own.voltage.csv:100: unparsed line' $(ir_fault)/number.log
-	head -1 $(BUILD)/ir/lane/VDD.own.voltage.csv > $(ir_fault)/lane/VDD.own.voltage.csv
+	grep -q 'VDD.all.voltage.csv:100: unparsed line' $(ir_fault)/number.log
+	head -1 $(BUILD)/ir/lane/VDD.all.voltage.csv > $(ir_fault)/lane/VDD.all.voltage.csv
 	! python3 scripts/ir_maps.py lane --ir $(ir_fault)/lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --out $(ir_fault)/out \
 	  2> $(ir_fault)/empty.log
-	grep -q 'VDD.own.voltage.csv holds no voltages' $(ir_fault)/empty.log
-	rm $(ir_fault)/lane/VDD.own.voltage.csv
+	grep -q 'VDD.all.voltage.csv holds no voltages' $(ir_fault)/empty.log
+	rm $(ir_fault)/lane/VDD.all.voltage.csv
 	! python3 scripts/ir_maps.py lane --ir $(ir_fault)/lane --odb $(BUILD)/$(LANE_LEVEL)/final.odb --out $(ir_fault)/out \
 	  2> $(ir_fault)/missing.log
-	grep -q 'missing .*VDD.own.voltage.csv' $(ir_fault)/missing.log
+	grep -q 'missing .*VDD.all.voltage.csv' $(ir_fault)/missing.log
 
 # The sign-off DRC of each level again with other seeds, each a draw of other windows. One
 # run takes some minutes, and the runs go one at a time because each uses four cores.
@@ -198,7 +199,7 @@ drc-seeds-fault:
 power_liberty = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 power_inputs = --lane $(BUILD)/$(LANE_LEVEL)/final.odb --top $(BUILD)/$(TOP_LEVEL)/final.odb \
 	--lane-report $(BUILD)/signoff/lane/report.json --top-report $(BUILD)/signoff/top/report.json \
-	--liberty $(power_liberty)
+	--liberty $(power_liberty) --lane-level $(LANE_LEVEL) --top-level $(TOP_LEVEL)
 
 power-report:
 	mkdir -p $(OUT)

@@ -26,11 +26,11 @@ read_liberty $nldm/fakeregfile_128x64.lib
 # both levels
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design helmond_oce
+link_design $::env(FLAT_TOP)
 
-set lanes [lsort [lmap lane [get_cells -filter "ref_name == oce_lane" *] { get_full_name $lane }]]
+set lanes [lsort [lmap lane [get_cells -filter "ref_name == $::env(FLAT_LANE)" *] { get_full_name $lane }]]
 fact lanes {*}$lanes
-if {![llength $lanes]} { error "no instance of oce_lane in the top netlist" }
+if {![llength $lanes]} { error "no instance of $::env(FLAT_LANE) in the top netlist" }
 
 proc escaped {name} {
   string map {[ \\[ ] \\]} $name
@@ -85,7 +85,7 @@ proc constrain {mode} {
   set ::clock_tree_built 1
   set here [pwd]
   cd $::root
-  source constraints/helmond_oce/$mode.sdc
+  source constraints/$::env(FLAT_TOP_LEVEL)/$mode.sdc
   cd $here
   set_propagated_clock [all_clocks]
   sta::set_recovery_removal_checks_enabled 1

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flat timing and clock-tree figures of helmond_oce with its lanes, in OpenSTA."""
+"""Flat timing and clock-tree figures of the top with its lanes, in OpenSTA."""
 
 import argparse
 import os
@@ -14,14 +14,21 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 INSERTION_LIMIT = 350.0
 SKEW_LIMIT = 80.0
-TRUNK_LIMIT = 120.0
-LANE_TREE_LIMIT = 210.0
+LANE_PIN_SKEW_LIMIT = 30.0
+# core_clk budgets at SS by lane count: port to any lane pin, and lane pin to its registers
+TREE_BUDGETS = {2: (120.0, 210.0), 3: (145.0, 185.0)}
 SKEW_CLOCKS = {"core_clk": "func", "hclk": "func", "scan_clk_0": "shift", "scan_clk_1": "shift", "scan_clk_2": "shift"}
+LANE_CLOCK_PORTS = ("core_clk", "array_clk")
 
 
 def escaped_names(netlist):
     with open(netlist) as file:
         return set(re.findall(r"\\(\S+)", file.read()))
+
+
+def module_names(netlist):
+    with open(netlist) as file:
+        return [name.lstrip("\\") for name in re.findall(r"^\s*module\s+(\S+?)\s*\(", file.read(), re.M)]
 
 
 # The flow writes flat netlists whose hierarchy lives in escaped names, and SPEF files in which
@@ -256,24 +263,29 @@ def clocks(sessions):
                 pins.append((session["corner"], session["mode"], fact[1], fact[2], float(fact[3]), int(fact[4]), deepest))
 
     levels = sorted({level for entry in found.values() for level in entry if level not in ("all", "top")})
+    column = max([17] + [len(level) for level in levels])
     print(f"{'corner':6} {'mode':5} {'clock':10} {'sinks':>5} {'min':>6} {'mean':>6} {'max':>6} {'skew':>5} "
-          f"{'top':>6} " + " ".join(f"{level:>17}" for level in levels) + "  mean by level, ps")
+          f"{'top':>6} " + " ".join(f"{level:>{column}}" for level in levels) + "  mean by level, ps")
     for (corner, clock, mode), entry in sorted(found.items()):
         count, low, mean, high = entry["all"]
-        means = " ".join(f"{entry[level][2]:17.1f}" if level in entry else f"{'-':>17}" for level in levels)
+        means = " ".join(f"{entry[level][2]:{column}.1f}" if level in entry else f"{'-':>{column}}" for level in levels)
         top = f"{entry['top'][2]:6.1f}" if "top" in entry else f"{'-':>6}"
         print(f"{corner:6} {mode:5} {clock:10} {count:5d} {low:6.1f} {mean:6.1f} {high:6.1f} {high - low:5.1f} {top} {means}")
     print()
-    print(f"{'corner':6} {'mode':5} {'clock':10} {'lane pin':28} {'arrival':>7} {'sinks':>5} {'inside':>6}  ps")
+    column = max([28] + [len(row[3]) for row in pins])
+    print(f"{'corner':6} {'mode':5} {'clock':10} {'lane pin':{column}} {'arrival':>7} {'sinks':>5} {'inside':>6}  ps")
     for corner, mode, clock, pin, arrival, count, deepest in sorted(pins):
         inside = f"{deepest:6.1f}" if deepest is not None else f"{'-':>6}"
-        print(f"{corner:6} {mode:5} {clock:10} {pin:28} {arrival:7.1f} {count:5d} {inside}")
+        print(f"{corner:6} {mode:5} {clock:10} {pin:{column}} {arrival:7.1f} {count:5d} {inside}")
     print()
 
     results = []
     for session in sessions:
         for problem in session_problems(session):
             check(results, False, "session", problem)
+    lanes = sorted({lane for session in sessions for fact in session["facts"] if fact[0] == "lanes"
+                    for lane in fact[1:]})
+    trunk_limit, tree_limit = TREE_BUDGETS.get(len(lanes), (None, None))
     for corner in sorted({session["corner"] for session in sessions}):
         for clock, mode in SKEW_CLOCKS.items():
             if mode not in {session["mode"] for session in sessions}:
@@ -289,12 +301,32 @@ def clocks(sessions):
             if clock == "core_clk":
                 check(results, high <= INSERTION_LIMIT, f"insertion {label}",
                       f"{high:.1f} ps, limit {INSERTION_LIMIT:.0f}")
-        if corner != "SS" or "func" not in {session["mode"] for session in sessions}:
+        if "func" not in {session["mode"] for session in sessions}:
             continue
-        lanes = sorted({lane for session in sessions for fact in session["facts"] if fact[0] == "lanes"
-                        for lane in fact[1:]})
+
+        # The nearer lanes are delayed to the far one by cells, whose delay scales across corners
+        # unlike the far lane's wire, so the spread between lane pins is held at every corner.
+        arrivals = {row[3]: row[4] for row in pins if row[0] == corner and row[1] == "func" and row[2] == "core_clk"}
+        expected = [f"{lane}/{port}" for lane in lanes for port in LANE_CLOCK_PORTS]
+        absent = [pin for pin in expected if pin not in arrivals]
+        label = f"lane pins core_clk func {corner}"
+        if absent:
+            check(results, False, label, f"core_clk does not reach {', '.join(absent)}")
+        elif expected:
+            earliest = min(expected, key=lambda pin: arrivals[pin])
+            latest = max(expected, key=lambda pin: arrivals[pin])
+            spread = arrivals[latest] - arrivals[earliest]
+            check(results, spread <= LANE_PIN_SKEW_LIMIT, label,
+                  f"{spread:.1f} ps over {len(expected)} pins, {earliest} first, {latest} last, "
+                  f"limit {LANE_PIN_SKEW_LIMIT:.0f}")
+
+        if corner != "SS":
+            continue
+        if trunk_limit is None:
+            check(results, False, "budgets core_clk SS", f"no tree budgets for {len(lanes)} lanes")
+            continue
         for lane in lanes:
-            for port in ("core_clk", "array_clk"):
+            for port in LANE_CLOCK_PORTS:
                 pin = f"{lane}/{port}"
                 rows = [row for row in pins if row[0] == corner and row[1] == "func" and row[2] == "core_clk"
                         and row[3] == pin]
@@ -302,13 +334,13 @@ def clocks(sessions):
                     check(results, False, f"trunk core_clk {pin} SS", "core_clk does not reach the pin")
                     continue
                 _, _, _, _, arrival, count, deepest = rows[0]
-                check(results, arrival <= TRUNK_LIMIT, f"trunk core_clk {pin} SS",
-                      f"{arrival:.1f} ps, limit {TRUNK_LIMIT:.0f}")
+                check(results, arrival <= trunk_limit, f"trunk core_clk {pin} SS",
+                      f"{arrival:.1f} ps, limit {trunk_limit:.0f}")
                 if deepest is None:
                     check(results, False, f"lane tree core_clk {pin} SS", "the pin reaches no register")
                     continue
-                check(results, deepest <= LANE_TREE_LIMIT, f"lane tree core_clk {pin} SS",
-                      f"{deepest:.1f} ps over {count} sinks, limit {LANE_TREE_LIMIT:.0f}")
+                check(results, deepest <= tree_limit, f"lane tree core_clk {pin} SS",
+                      f"{deepest:.1f} ps over {count} sinks, limit {tree_limit:.0f}")
     return results
 
 
@@ -320,6 +352,7 @@ def main():
     parser.add_argument("lane_netlist")
     parser.add_argument("lane_spef")
     parser.add_argument("--out", required=True, help="folder for the SPEF copies and the sessions")
+    parser.add_argument("--top-level", help="level whose constraints the modes read, by default the top module")
     parser.add_argument("--corners", nargs="+", help="default: SS FF for timing, SS TT FF for clocks")
     parser.add_argument("--modes", nargs="+", help="default: func shift capture for timing, func shift for clocks")
     parser.add_argument("--jobs", type=int, default=4)
@@ -349,12 +382,22 @@ def main():
     lane_spef = os.path.join(out, "lane.spef")
     joined_spef = os.path.join(out, "top_joined.spef")
     try:
+        lane_modules = module_names(args.lane_netlist)
+        top_modules = [name for name in module_names(args.top_netlist) if name not in lane_modules]
+        if len(lane_modules) != 1 or len(top_modules) != 1:
+            raise RuntimeError(f"one module each expected, {args.lane_netlist} has {lane_modules} and "
+                               f"{args.top_netlist} {top_modules}")
+        lane_module, top_module = lane_modules[0], top_modules[0]
+        top_level = args.top_level or top_module
+        if not os.path.isdir(os.path.join(ROOT, "constraints", top_level)):
+            raise RuntimeError(f"no constraints folder for {top_level}")
         escape_spef(args.top_spef, top_spef, escaped_names(args.top_netlist))
         escape_spef(args.lane_spef, lane_spef, escaped_names(args.lane_netlist))
         with open(args.top_netlist) as file:
-            lanes = [name.lstrip("\\") for name in re.findall(r"^\s*oce_lane\s+(\S+)", file.read(), re.M)]
+            lanes = [name.lstrip("\\") for name in
+                     re.findall(rf"^\s*{re.escape(lane_module)}\s+(\S+)", file.read(), re.M)]
         if not lanes:
-            raise RuntimeError(f"no instance of oce_lane in {args.top_netlist}")
+            raise RuntimeError(f"no instance of {lane_module} in {args.top_netlist}")
         joined, missing = join_boundaries(top_spef, lane_spef, lanes, joined_spef)
         libraries = gate_libraries(out, corners)
     except (OSError, KeyError, ValueError, RuntimeError) as error:
@@ -362,7 +405,8 @@ def main():
         print(f"{verdict} FAIL")
         return 1
     print(f"lane pin nets joined into the top SPEF: {joined}, left out (no top net at the pin): {missing}")
-    environment = {"FLAT_LIBS": libraries, "FLAT_TOP_NETLIST": os.path.abspath(args.top_netlist),
+    environment = {"FLAT_LIBS": libraries, "FLAT_TOP": top_module, "FLAT_TOP_LEVEL": top_level,
+                   "FLAT_LANE": lane_module, "FLAT_TOP_NETLIST": os.path.abspath(args.top_netlist),
                    "FLAT_TOP_SPEF": joined_spef, "FLAT_LANE_NETLIST": os.path.abspath(args.lane_netlist),
                    "FLAT_LANE_SPEF": lane_spef}
 

@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
-usage="usage: scripts/four_state.sh [--substitute FILE]... [--cycles N] [--out DIR]"
+usage="usage: scripts/four_state.sh [--design NAME] [--substitute FILE]... [--cycles N] [--out DIR]"
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 out=${BUILD:-build}/four_state
+design=helmond_oce
 cycles=800
 substitutes=()
 
 while [ $# -gt 0 ]; do
   case $1 in
+    --design) design=$2; shift 2 ;;
     --substitute) substitutes+=("$(realpath -m "$2")"); shift 2 ;;
     --cycles) cycles=$2; shift 2 ;;
     --out) out=$(realpath -m "$2"); shift 2 ;;
@@ -26,8 +28,15 @@ verdict_fail() {
 mkdir -p "$out" || verdict_fail "cannot create $out"
 
 # design file list, with any substitute taking the place of the file of the same name
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("designs/helmond_oce.json"))["files"]))')
-[ ${#files[@]} -gt 0 ] || verdict_fail "no RTL files in designs/helmond_oce.json"
+description=designs/$design.json
+[ -f "$description" ] || verdict_fail "no design description $description"
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$description")
+[ ${#files[@]} -gt 0 ] || verdict_fail "no RTL files in $description"
+
+# the lane count and top module that the description gives the bench
+mapfile -t defines < <(python3 -c 'import json, sys
+for name, value in json.load(open(sys.argv[1]))["bench"].get("defines", {}).items():
+    print(f"-D{name}={value}")' "$description")
 
 for substitute in "${substitutes[@]}"; do
   [ -f "$substitute" ] || verdict_fail "substitute $substitute not found"
@@ -55,7 +64,7 @@ done
 
 # build
 # Icarus has no concurrent assertions, so they are left out of this run.
-iverilog -g2012 -gsupported-assertions -s four_state_tb -o "$out/four_state.vvp" \
+iverilog -g2012 -gsupported-assertions -s four_state_tb -o "$out/four_state.vvp" "${defines[@]}" \
   tb/four_state_tb.sv rtl/models/*.v "${files[@]}" "${kit[@]}" > "$out/build.log" 2>&1
 build_status=$?
 

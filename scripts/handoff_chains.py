@@ -375,8 +375,18 @@ def read_definition(path):
     return definition
 
 
-def differences(label, definition, chains, design):
+def shift_groups(connectivity, block, ports):
+    """The block's clock ports by the top port that each takes in shift in every instance. Ports
+    that take one clock in every instance shift as one group, which is named by its first port."""
+    instances = sorted(instance for instance, cell in connectivity.cells.items() if cell == block)
+    sources = {port: tuple(connectivity.clock_source(connectivity.pin_net[(instance, port)])[0]
+                           for instance in instances) for port in sorted(ports)}
+    return {port: min(other for other in sources if sources[other] == sources[port]) for port in sources}
+
+
+def differences(label, definition, chains, design, group=None):
     """Where a traced design and its stitch-time definition disagree."""
+    group = group or {}
     found = []
     if definition["design"] != design:
         found.append(f"{label}: definition of {definition['design']}, not {design}")
@@ -389,7 +399,10 @@ def differences(label, definition, chains, design):
         if written is None:
             continue
         flops = sum(kind == "flop" for kind, *_ in chain["stages"])
-        header = (f"scan_in[{index}]", f"scan_out[{index}]", chain["stages"][0][2], flops)
+        clock = chain["stages"][0][2]
+        header = (f"scan_in[{index}]", f"scan_out[{index}]", clock, flops)
+        if group.get(written["clock"], written["clock"]) == group.get(clock, clock):
+            header = (header[0], header[1], written["clock"], flops)
         if (written["in"], written["out"], written["clock"], written["length"]) != header:
             found.append(f"{label}: chain {index} written as {written['in']} {written['out']} {written['clock']} "
                          f"{written['length']}, traced {' '.join(map(str, header))}")
@@ -468,24 +481,32 @@ def main():
     parser.add_argument("block_netlist", help="final Verilog of the hardened lane")
     parser.add_argument("--chains", required=True, help="chain definition of the top written at stitching")
     parser.add_argument("--lane-chains", required=True, help="chain definition of the lane written at stitching")
-    parser.add_argument("--design", default="helmond_oce")
-    parser.add_argument("--block", default="oce_lane")
+    parser.add_argument("--design", help="the top module, by default the one that --chains names")
+    parser.add_argument("--block", help="the lane module, by default the one that --lane-chains names")
     parser.add_argument("--count", type=int, default=24)
-    parser.add_argument("--block-count", type=int, default=12)
+    parser.add_argument("--block-count", type=int, help="lane chains, by default as many as --lane-chains defines")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     try:
+        top_definition = read_definition(args.chains)
+        lane_definition = read_definition(args.lane_chains)
+        args.design = args.design or top_definition["design"]
+        args.block = args.block or lane_definition["design"]
+        block_count = args.block_count or len(lane_definition["chains"])
         modules = {}
         Parser(tokens(args.block_netlist), modules).parse()
         Parser(tokens(args.netlist), modules).parse()
         for name in (args.design, args.block):
             if name not in modules:
                 raise NetlistError(f"no module {name} in the netlists")
-        lane = trace(Connectivity(modules[args.block], modules), args.block_count, {})
-        top = trace(Connectivity(modules[args.design], modules), args.count, {args.block: lane})
-        problems = differences(args.block, read_definition(args.lane_chains), lane, args.block)
-        problems += differences(args.design, read_definition(args.chains), top, args.design)
+        lane = trace(Connectivity(modules[args.block], modules), block_count, {})
+        connectivity = Connectivity(modules[args.design], modules)
+        top = trace(connectivity, args.count, {args.block: lane})
+        lane_clocks = {clock for chain in lane for _, _, clock, _ in chain["stages"]}
+        group = shift_groups(connectivity, args.block, lane_clocks)
+        problems = differences(args.block, lane_definition, lane, args.block, group)
+        problems += differences(args.design, top_definition, top, args.design)
         problems += group_problems(top)
     except (NetlistError, OSError, ValueError) as error:
         print(f"ERROR {error}")

@@ -157,10 +157,12 @@ if {$::env(HANDOFF_STEP) eq "netlist"} {
   quiet "top netlist" {read_verilog $views/netlist/$design.v}
   quiet "top netlist" {link_design $design}
 
+  # one lane for each bit of node_valid
   set block [ord::get_db_block]
   set lanes [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] oce_lane]]
-  if {$lanes != 2} {
-    fail "the top netlist holds $lanes lanes"
+  set streams [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {node_valid\[*\]}]]
+  if {$lanes != $streams || $lanes < 2} {
+    fail "the top netlist holds $lanes lanes for $streams node streams"
   }
   # Inputs that reach no logic, such as the reserved node bits 63 to 58, carry no arcs in the
   # block's model.

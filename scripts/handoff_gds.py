@@ -2,6 +2,7 @@
 """Checks that a top GDS holds its hardened blocks with their layout, not empty references."""
 
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -22,6 +23,20 @@ def shape_count(layout, cell, layer):
     return count
 
 
+def lef_size(path, macro):
+    with open(path) as stream:
+        found = re.search(rf"^MACRO {re.escape(macro)}\s*$.*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", stream.read(),
+                          re.M | re.S)
+    if not found:
+        raise ValueError(f"{path} gives no size of {macro}")
+    return float(found.group(1)), float(found.group(2))
+
+
+def netlist_instances(path, cell):
+    with open(path) as stream:
+        return len(re.findall(rf"^\s*{re.escape(cell)}\s+\S+\s*\(", stream.read(), re.M))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
@@ -29,10 +44,24 @@ def main():
     parser.add_argument("--block", default="oce_lane")
     parser.add_argument("--instances", type=int, default=2)
     parser.add_argument("--block-size", type=float, nargs=2, default=(108.0, 71.82), metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--netlist", help="top netlist whose instances of the block the GDS must place")
+    parser.add_argument("--lef", help="the block's LEF, whose size the GDS must have, for --block-size")
     parser.add_argument("--block-layers", default="M1 M2 M3 M4 M5 M6")
     # The SRAMs are the kit's abstract memories, which have no layout.
     parser.add_argument("--empty-allowed", default="fakeram7_256x32 fakeregfile_128x64")
     args = parser.parse_args()
+
+    try:
+        if args.netlist:
+            args.instances = netlist_instances(args.netlist, args.block)
+        if args.lef:
+            args.block_size = lef_size(args.lef, args.block)
+    except (OSError, ValueError) as error:
+        print(f"ERROR {error}")
+        return 1
+    if not args.instances:
+        print(f"ERROR no instance of {args.block} in {args.netlist}")
+        return 1
 
     layout = db.Layout()
     try:

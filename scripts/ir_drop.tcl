@@ -6,9 +6,11 @@ set scale 1.25
 # typical corner, as the sign-off power and IR runs
 set supply 0.7
 
-# scenarios: the functional workload, and the shift workload with each group alone and all together
+# Scenarios: the functional workload, and the shift workload with each group alone and all
+# together. A lane whose two clock pins shift on one clock has that one group only.
+set split $::env(IR_LANE_SPLIT)
 if {$level eq "lane"} {
-  set shift_groups {own array all}
+  set shift_groups [expr {$split ? {own array all} : {all}}]
   set group_clocks {own core_clk array array_clk all {core_clk array_clk}}
   set func_clocks {core_clk 1176 array_clk 1176}
 } else {
@@ -274,10 +276,12 @@ set power_table [read_power $out/power.tsv]
 # A lane counts at the top with its own cells' power for the state that its groups are in,
 # plus its memories.
 if {$level eq "top"} {
-  set lane_power [dict create func 0.0 own 0.0 array 0.0 all 0.0 idle 0.0]
+  set lane_states [expr {$split ? {func own array all idle} : {func all idle}}]
+  set lane_power [dict create]
+  foreach column $lane_states { dict set lane_power $column 0.0 }
   dict for {name row} [read_power $::env(IR_LANE_DIR)/power.tsv] {
     set master [dict get $row master]
-    foreach column {func own array all idle} {
+    foreach column $lane_states {
       if {[dict exists $macro_power $master]} {
         set value [dict get $macro_power $master [expr {$column eq "func" ? "func" : "shift"}]]
       } elseif {$column eq "idle"} {
@@ -295,8 +299,8 @@ if {$level eq "top"} {
 
 proc lane_state {lane group} {
   if {$group eq "func" || $group eq "all"} { return $group }
-  if {$group == 2} { return array }
-  if {$group == $lane} { return own }
+  if {$::split && $group == 2} { return array }
+  if {$group == $lane} { return [expr {$::split ? "own" : "all"}] }
   return idle
 }
 
@@ -337,11 +341,20 @@ proc rail_shapes {net layer} {
 
 set sources {}
 if {$level eq "top"} {
-  lassign $::env(IR_BUMP_ORIGIN) first_x first_y
   set pitch $::env(IR_BUMP_PITCH)
   set pad $::env(IR_BUMP_PAD)
   set core [$block getCoreArea]
   set die [$block getDieArea]
+
+  # without a first bump, the grid is centred on the core as the sign-off sources are
+  if {$::env(IR_BUMP_ORIGIN) ne ""} {
+    lassign $::env(IR_BUMP_ORIGIN) first_x first_y
+  } else {
+    set width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+    set height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+    set first_x [expr {round(($width - floor($width / $pitch) * $pitch) * 500) / 1000.0}]
+    set first_y [expr {round(($height - floor($height / $pitch) * $pitch) * 500) / 1000.0}]
+  }
   set half [expr {round($pad * $dbu / 2)}]
   foreach rail {VDD VSS} { set vsrc($rail) {} }
   set column 0

@@ -12,7 +12,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 SUPPLY = 0.7
-LEVELS = {"lane": ["func", "own", "array", "all"], "top": ["func", "0", "1", "2", "all"]}
+# A lane has a group of its own on array_clk only where its chains name that pin, so either set
+# of lane cases may stand in its results.
+LEVELS = {"lane": [["func", "own", "array", "all"], ["func", "all"]], "top": [["func", "0", "1", "2", "all"]]}
 CASE_NAMES = {
     "func": "functional workload",
     "own": "shift, own group (0 or 1)",
@@ -24,6 +26,7 @@ CASE_NAMES = {
 }
 # the lane's case that each top case adds, as scripts/ir_drop.py bounds a lane cell's drop
 LANE_CASE = {"func": "func", "0": "own", "1": "own", "2": "array", "all": "all"}
+JOINED_LANE_CASE = {"func": "func", "0": "all", "1": "all", "2": "all", "all": "all"}
 CSV_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 WIDTH_PIXELS = 720
 SIZE_LIMIT = 200 * 1024
@@ -37,6 +40,7 @@ OUTLINE_TCL = """
 read_db {%s}
 set block [ord::get_db_block]
 set die [$block getDieArea]
+puts "OUTLINE design [$block getName]"
 puts "OUTLINE dbu [$block getDbUnitsPerMicron]"
 puts "OUTLINE die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
@@ -62,11 +66,12 @@ def read_outline(odb):
     lines = [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("OUTLINE ")]
     if result.returncode != 0 or not lines or lines[-1] != ["end"]:
         raise Failure(f"cannot read the outline of {odb}: {result.stderr.strip() or result.stdout[-300:]}")
-    dbu = float(lines[0][1])
-    die = [int(value) / dbu for value in lines[1][1:5]]
+    design = lines[0][1]
+    dbu = float(lines[1][1])
+    die = [int(value) / dbu for value in lines[2][1:5]]
     blocks = [(words[1].replace("\\", ""), [int(value) / dbu for value in words[2:6]])
-              for words in lines[2:-1] if words[0] == "block"]
-    return die, blocks
+              for words in lines[3:-1] if words[0] == "block"]
+    return design, die, blocks
 
 
 def read_results(folder, level):
@@ -81,17 +86,19 @@ def read_results(folder, level):
         if None in row or any(row.get(key) in (None, "") for key in needed) or row["level"] != level:
             raise Failure(f"{path}:{number}: unparsed row")
         case = "func" if row["workload"] == "func" else row["group"]
-        if case not in LEVELS[level] or (row["workload"] == "func") != (row["group"] == "-"):
+        if case not in LEVELS[level][0] or (row["workload"] == "func") != (row["group"] == "-"):
             raise Failure(f"{path}:{number}: unknown case {row['workload']} {row['group']}")
         try:
             figures = {key: float(row[key]) for key in ("power_w", "drop_v", "drop_pct", "x_um", "y_um")}
         except ValueError:
             raise Failure(f"{path}:{number}: a figure is no number") from None
         results[(row["rail"], case)] = dict(row, **figures)
-    missing = [f"{rail} {case}" for rail in ("VDD", "VSS") for case in LEVELS[level] if (rail, case) not in results]
+    found = {case for _, case in results}
+    cases = next((cases for cases in sorted(LEVELS[level], key=len) if found <= set(cases)), LEVELS[level][0])
+    missing = [f"{rail} {case}" for rail in ("VDD", "VSS") for case in cases if (rail, case) not in results]
     if missing:
         raise Failure(f"{path} has no result for {', '.join(missing)}")
-    return results
+    return cases, results
 
 
 def read_voltages(path, rail):
@@ -262,19 +269,21 @@ def main():
     parser.add_argument("--ir", required=True, type=Path, help="the level's IR folder from scripts/ir_drop.py")
     parser.add_argument("--odb", required=True, help="the routed database that the IR run read")
     parser.add_argument("--lane", type=Path, help="the lane's IR folder, whose drop adds to the top's")
+    parser.add_argument("--name", help="the level's name in the captions and the table, by default its design's")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
     try:
-        results = read_results(args.ir, args.level)
-        lane = read_results(args.lane, "lane") if args.level == "top" and args.lane else None
-        die, blocks = read_outline(args.odb)
-        design = "oce_lane" if args.level == "lane" else "helmond_oce"
+        cases, results = read_results(args.ir, args.level)
+        lane_cases, lane = read_results(args.lane, "lane") if args.level == "top" and args.lane else (None, None)
+        lane_case = LANE_CASE if lane_cases is None or "own" in lane_cases else JOINED_LANE_CASE
+        design, die, blocks = read_outline(args.odb)
+        design = args.name or design
         folder = args.out / "ir_maps"
         folder.mkdir(parents=True, exist_ok=True)
         rows = []
         for rail in ("VDD", "VSS"):
-            for case in LEVELS[args.level]:
+            for case in cases:
                 result = results[(rail, case)]
                 points = read_voltages(args.ir / f"{rail}.{case}.voltage.csv", rail)
                 # the worst place of the table must be a terminal of the solution drawn
@@ -289,7 +298,7 @@ def main():
                            f"at {instance} ({result['x_um']:.2f}, {result['y_um']:.2f}) um"]
                 picture = folder / f"{args.level}_{rail}_{case}.png"
                 scale = draw(picture, die, blocks, points, (result["x_um"], result["y_um"]), caption)
-                total = result["drop_pct"] + lane[(rail, LANE_CASE[case])]["drop_pct"] if lane else None
+                total = result["drop_pct"] + lane[(rail, lane_case[case])]["drop_pct"] if lane else None
                 rows.append({"case": case, "rail": rail, "power": result["power_w"] * 1e3, "total": total,
                              "drop_mv": result["drop_v"] * 1e3, "drop_pct": result["drop_pct"],
                              "instance": instance, "x": result["x_um"], "y": result["y_um"], "picture": picture.name})

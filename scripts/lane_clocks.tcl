@@ -1,8 +1,12 @@
 # Clock arrival at every register of the routed lane at SS, grouped by the clock gates on its
 # path, from the final SPEF. Usage: LANE_DIR=build/oce_lane openroad -no_splash -exit scripts/lane_clocks.tcl
+# The func constraints are those of the level LANE_LEVEL, by default the folder's own name.
 
 set nldm [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7/lib/NLDM
 set lane $::env(LANE_DIR)
+set level [expr {[info exists ::env(LANE_LEVEL)] ? $::env(LANE_LEVEL) : [file tail [file normalize $lane]]}]
+set constraints [file join [file dirname [info script]] .. constraints $level func.sdc]
+if {![file exists $constraints]} { error "no func constraints of $level at $constraints" }
 foreach file [list $lane/final.odb $lane/final.spef] {
   if {![file exists $file]} { error "no $file" }
 }
@@ -17,7 +21,7 @@ read_liberty $nldm/fakeram7_256x32.lib
 read_liberty $nldm/fakeregfile_128x64.lib
 read_db $lane/final.odb
 read_spef $lane/final.spef
-read_sdc [file join [file dirname [info script]] .. constraints oce_lane func.sdc]
+read_sdc $constraints
 set_propagated_clock [all_clocks]
 unset_timing_derate
 set_cmd_units -time ps

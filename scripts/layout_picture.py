@@ -20,7 +20,8 @@ UNITS = {
     "u_direct": 0x80c040, "u_bin_sequencer": 0x20a0a0, "u_coder": 0x3050d0, "u_packer": 0x8040c0,
     "u_lane_regs": 0xb0b020, "u_ahb_slave": 0xd04040, "u_bridge": 0x3050d0, "g_lane": 0x30a030,
 }
-LEVELS = {"helmond_oce": 0x9cbce0, "oce_lane": 0xbcd890}
+# cells of the drawn level, and of the hardened blocks opened inside it
+LEVELS = {"outer": 0x9cbce0, "inner": 0xbcd890}
 MEMORIES = {"fakeram7_256x32": 0x34507c, "fakeregfile_128x64": 0x8c4a28}
 MACRO = 0x909090
 OTHER = 0x707070
@@ -174,13 +175,15 @@ def main():
                 legend.append((label, key))
         return cell.shapes(styles[key][0])
 
-    def cell_key(name, master, level):
-        if is_macro(master):
+    # A wrapped top, such as the three-lane block, puts its units under an instance of its own,
+    # so the first part of the name that is a unit counts.
+    def cell_key(name, master, level, role):
+        if is_macro(master) or master in inners:
             return master, MEMORIES.get(master, MACRO), master
         if args.shade == "level":
-            return level, LEVELS.get(level, OTHER), f"{level} cells"
-        unit = re.split(r"[/.\[]", name.replace("\\", ""))[0]
-        return (unit, UNITS[unit], unit) if unit in UNITS else ("other", OTHER, "other cells")
+            return level, LEVELS[role], f"{level} cells"
+        unit = next((part for part in re.split(r"[/.\[]", name.replace("\\", "")) if part in UNITS), None)
+        return (unit, UNITS[unit], unit) if unit else ("other", OTHER, "other cells")
 
     # cells and macros, with hardened blocks opened
     blocks = []
@@ -194,11 +197,11 @@ def main():
             for inner_name, inner_component in sorted(inner["components"].items()):
                 inner_box = placement(inner_component, masters)
                 if inner_box is not None:
-                    key, color, label = cell_key(inner_name, inner_component["master"], inner["name"])
+                    key, color, label = cell_key(inner_name, inner_component["master"], inner["name"], "inner")
                     shapes(key, color, label).insert(transform * inner_box)
             blocks.append((name.replace("\\", ""), box))
             continue
-        key, color, label = cell_key(name, component["master"], design["name"])
+        key, color, label = cell_key(name, component["master"], design["name"], "outer")
         shapes(key, color, label).insert(box)
 
     die = db.DBox(*design["die"])

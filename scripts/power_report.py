@@ -96,14 +96,14 @@ def read_liberty(path):
     return leakage, condition
 
 
-def flow_libraries():
+def flow_libraries(levels):
     """The file names of the flow's SS and TT standard-cell sets, as the kit's config.mk builds them."""
     path = f"{FLOW_HOME}/platforms/asap7/config.mk"
     if not os.path.isfile(path):
         raise Failure(f"missing {path}")
     text = open(path).read().replace("\\\n", " ")
     thresholds = set()
-    for level in ("oce_lane", "helmond_oce"):
+    for level in levels:
         config = ROOT / "flow" / level / "config.mk"
         if not config.is_file():
             raise Failure(f"missing {config}")
@@ -118,9 +118,9 @@ def flow_libraries():
     return files
 
 
-def read_corners(folder):
+def read_corners(folder, levels):
     corners = {}
-    for corner, names in flow_libraries().items():
+    for corner, names in flow_libraries(levels).items():
         leakage = {}
         conditions = set()
         totals = 0
@@ -302,6 +302,8 @@ def main():
     parser.add_argument("--top-report", required=True, help="the top's sign-off report.json")
     parser.add_argument("--liberty", default=f"{FLOW_HOME}/platforms/asap7/lib/NLDM",
                         help="folder of the Liberty files")
+    parser.add_argument("--lane-level", default="oce_lane", help="the lane's level, whose settings name its thresholds")
+    parser.add_argument("--top-level", default="helmond_oce", help="the top's level")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -310,7 +312,7 @@ def main():
         masters = read_lefs(glob.glob(f"{FLOW_HOME}/platforms/asap7/lef/*.lef"))
         lane = read_level(args.lane)
         top = read_level(args.top)
-        corners, memories = read_corners(args.liberty)
+        corners, memories = read_corners(args.liberty, (args.lane_level, args.top_level))
 
         lane_counts = count_cells(lane, masters, corners, {})
         top_counts = count_cells(top, masters, corners, {lane["name"]})

@@ -27,6 +27,10 @@ EDGES = {
     "array_clk": 3333,
 }
 
+# A lane whose chains name only core_clk shifts on both clock pins at once, as in the
+# three-lane block, so array_clk follows core_clk there.
+FOLLOWERS = {"array_clk": "core_clk"}
+
 
 def read_chains(path):
     chains = []
@@ -70,7 +74,13 @@ def module_ports(netlist, design):
 
 
 def write_testbench(path, design, ports, chains, cycles, pattern_file, result_file):
-    clocks = sorted({chain["clock"] for chain in chains} | ({"scan_clk_0"} if "scan_clk_0" in ports else set()))
+    named = {chain["clock"] for chain in chains} | ({"scan_clk_0"} if "scan_clk_0" in ports else set())
+    edges = dict(EDGES)
+    for follower, leader in FOLLOWERS.items():
+        if follower in ports and follower not in named and leader in named:
+            edges[follower] = edges[leader]
+            named.add(follower)
+    clocks = sorted(named)
     held = {"core_rst_n": 1, "hresetn": 1, "test_mode": 1}
     lines = ["`timescale 1ps/1ps", "module scan_shift_tb;"]
     for name, (direction, width) in ports.items():
@@ -94,10 +104,10 @@ def write_testbench(path, design, ports, chains, cycles, pattern_file, result_fi
     lines.append(f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin")
     events = []
     for position, chain in enumerate(chains):
-        events.append((EDGES[chain["clock"]], f"{chain['in']} = pattern[cycle][{position}];"))
+        events.append((edges[chain["clock"]], f"{chain['in']} = pattern[cycle][{position}];"))
     for clock in clocks:
-        events.append((EDGES[clock] + 1000, f"{clock} = 1;"))
-        events.append((EDGES[clock] + 3500, f"{clock} = 0;"))
+        events.append((edges[clock] + 1000, f"{clock} = 1;"))
+        events.append((edges[clock] + 3500, f"{clock} = 0;"))
     events.append((4800, "sample"))
     now = 0
     for when, action in sorted(events, key=lambda event: event[0] % PERIOD):

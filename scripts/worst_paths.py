@@ -508,6 +508,10 @@ def level_jobs(folder, sources, count, out, timeout, definitions):
     if not isinstance(recorded, dict) or not recorded:
         raise Failure(f"{report_json} lists no inputs")
     design = report.get("name", folder.name)
+    # A sign-off configuration may be named apart from its top module (oce_lane_3l holds
+    # oce_lane), and chain definitions name the module.
+    if design not in definitions and report.get("top") in definitions:
+        design = report["top"]
     jobs = []
     for mode in MODES:
         for check, (corner, side) in CHECKS.items():

@@ -1,8 +1,15 @@
 `timescale 1ns/1fs
 
+`ifndef OCE_LANES
+`define OCE_LANES 2
+`endif
+`ifndef OCE_TOP
+`define OCE_TOP helmond_oce
+`endif
+
 module four_state_tb;
 
-  localparam int LANES = 2;
+  localparam int LANES = `OCE_LANES;
   localparam int NODE_MAX = 1024;
   localparam int FAIL_LIMIT = 20;
   localparam int TRANSFER_LIMIT = 200;
@@ -35,7 +42,7 @@ module four_state_tb;
     forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
 
-  // functional mode, both lanes idle on the input and ready on the output
+  // functional mode, every lane idle on the input and ready on the output
   logic [LANES-1:0]    node_valid = '0;
   logic [64*LANES-1:0] node_data = '0;
   logic [LANES-1:0]    code_ready = '1;
@@ -68,9 +75,7 @@ module four_state_tb;
   // single slave, so the bus ready is the slave's own while a transfer is open
   assign hready = bus_active ? hreadyout : 1'b1;
 
-  helmond_oce #(
-    .LANES(LANES)
-  ) dut (
+  `OCE_TOP dut (
     .node_valid(node_valid),
     .node_ready(node_ready),
     .node_data(node_data),

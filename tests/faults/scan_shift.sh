@@ -49,9 +49,13 @@ if cmp -s "$netlist" "$work/swapped.v"; then
 fi
 reject swapped "$chains" "$work/swapped.v" "${lane[@]}"
 
-# DHLx1 in place of every lockup latch
-if grep -q '^ DLLx1_ASAP7_75t_R scan_lockup_' "$netlist"; then
-  sed 's/^ DLLx1_ASAP7_75t_R scan_lockup_/ DHLx1_ASAP7_75t_R scan_lockup_/' "$netlist" > "$work/latch.v"
+# DHLx1 in place of every lockup latch, of whichever threshold the leakage swaps left it
+if grep -q '^latch ' "$chains"; then
+  sed -E 's/^ DLLx1_ASAP7_75t_(L|R|SL) scan_lockup_/ DHLx1_ASAP7_75t_\1 scan_lockup_/' "$netlist" > "$work/latch.v"
+  if [ "$(grep -c '^ DHLx1_ASAP7_75t_[A-Z]* scan_lockup_' "$work/latch.v")" -ne "$(grep -c '^latch ' "$chains")" ]; then
+    echo "latch netlist not written: the chains name $(grep -c '^latch ' "$chains") lockup latches" >&2
+    exit 1
+  fi
   reject latch "$chains" "$work/latch.v" "${lane[@]}"
 fi
 
