@@ -617,3 +617,49 @@ This is why the coder reads the context store two cycles ahead into a register (
 Every timing figure that rests on the SRAMs is an estimate.
 
 Measured results are kept in the run table under ``runs/``, and the README compares them with these budgets.
+
+Three-lane derivative
+=====================
+
+The derivative ``helmond_oce_3l`` builds the same RTL with three lanes under the levels ``oce_lane_3l`` and ``helmond_oce_3l``, with the flow settings below in their own configurations.
+Every derivative option is read from the environment and is off in the two-lane configurations.
+
+The outline follows the rule of the two-lane block, from the levels placed with scan flops and chains (run record derivative).
+The lane holds 3,448.4 um2 of cells and 1,334.3 um2 of SRAM, and the top 283.1 um2 of its own cells, so the core is
+
+   (3 x 3,448.4 + 283.1 + 3 x 1,334.3) / 0.53 = 27,606 um2,
+
+or 140.42 x 196.59 um at 1.4:1.
+It is set to 2,600 sites by 728 rows (140.40 x 196.56 um, 53.0%, 1.400:1), with the die 1.08 um larger on every side (142.56 x 198.72 um).
+The lane strip is 7.02 um narrower than the core, as in the two-lane block, and 218 rows tall (133.38 x 58.86 um), which leaves 0.54 um above the third lane.
+The lane's floorplan keeps the two-lane arrangement from the data flow: node stream on the west edge, code stream on the east edge, planar buffers straddling the middle with the clock pins between them, and the context store under the coder.
+The wider and lower strip leaves about 16.6 um of rows above the 42 um planar buffers and 19 um of full-height rows east of the context store.
+
+.. list-table:: Clock budget of the derivative at SS
+   :header-rows: 1
+
+   * - item
+     - insertion
+     - skew
+   * - top, from ``core_clk`` to each of the six lane pins
+     - 145 ps
+     - 30 ps between all six lane pins, at SS, TT and FF
+   * - lane, from either pin to its registers
+     - 185 ps
+     - 40 ps over the registers of both pins
+   * - margin
+     - 20 ps
+     - 10 ps
+   * - limit
+     - 350 ps
+     - 80 ps
+
+Lane 2's pins are 208 um of trunk from the clock pins.
+Trunks over two stages take BUFx16f drivers, the top's clock nets are routed on M6 and M7 (so the channels keep their M2), and a lane's reset synchronizer hangs on the trunk one stage before the pin.
+On the placed top this gives 126.0 to 138.2 ps at the six lane pins at SS (run top3l-trunks-2).
+Inside the lane the tree buffers and clock gates are SLVT.
+After the tree, the delay buffers that the tree builder puts ahead of the ungated registers are bypassed while those registers come more than half a buffer after the gated ones.
+
+The lane's M5 straps stand at half the two-lane pitch (1.35 um), because the whole lane shifts in one group.
+In shift both clock pins of lane K take ``scan_clk_K``, and the lane is stitched as 8 chains of all its flops, each entering through a buffer at its ``scan_in`` pin.
+Every port buffer of the lane is placed at its pin and held there, so that the lane's timing view has no wire behind a pin.

@@ -353,3 +353,12 @@ The set of run top-close-5 passed each of these reads.
 
 The session logs are left in ``work/`` beside the set, outside the checksums.
 The SRAMs are the PDK's abstract memories, which have no layout, and the GDS holds them as empty cells under their macro names.
+
+Three-lane derivative
+=====================
+
+The derivative ``helmond_oce_3l`` is a block of its own, with a die of 142.56 x 198.72 um and the three lanes stacked from south to north over the shared strip.
+Its ports are those of ``helmond_oce`` with three lanes (``node_data`` of 192 bits, ``code_data`` of 96 bits, three of each valid, ready, last and byte-count bit).
+It holds three instances of a lane cell named ``oce_lane``, like the two-lane block, but the derivative's cell is 133.38 x 58.86 um, with its own pins, grid and chains.
+Its LEF, GDS and Liberty views differ from the two-lane block's cell of the same name, so the two cells must never meet in one library, and the derivative's hand-off set is built apart, in ``build_3l/handoff``.
+No hand-off set of the derivative has been built yet.

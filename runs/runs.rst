@@ -403,5 +403,70 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - 5,000
      - 25,667
      - 64.5%
+   * - :doc:`lane3l-place <derivative>`
+     - ``oce_lane_3l``
+     - c380082
+     - 133.596 x 58.86
+     - placed, chains stitched
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,782.7
+     - 
+     - 60.8%
+   * - :doc:`top3l-trunks-2 <derivative>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.776 x 199.8
+     - tree, placement parasitics
+     - far lane pin 133.3 ps
+     - 
+     - 
+     - 
+     - 
+     - 283.1 (placed)
+     - 4,544 (placed)
+     - 
+   * - :doc:`lane3l-1 <derivative>`
+     - ``oce_lane_3l``
+     - c380082
+     - 133.38 x 58.86
+     - routed, GDS, sign-off
+     - +5.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 4,955.0
+     - 25,749
+     - 63.1%
+   * - :doc:`lane3l-2 <derivative>`
+     - ``oce_lane_3l``
+     - c380082
+     - 133.38 x 58.86
+     - routed, GDS, flow report
+     - +3.1 (flow)
+     - 0
+     - +4.4 (flow)
+     - 0
+     - 0
+     - 
+     - 
+     - 
+   * - :doc:`top3l-1 <derivative>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - global route failed
+     - 
+     - 
+     - 
+     - 1,285
+     - 
+     - 
+     - 
+     - 
 
 Hold of the placed runs is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.

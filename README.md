@@ -20,49 +20,71 @@ After the tree, registers go to RVT where setup allows, hold is repaired with th
 Both levels pass the `signoff` command in full with the release bars, `SIGNOFF PASS oce_lane` and `SIGNOFF PASS helmond_oce`, in func, shift and capture at SS, TT and FF, and every own check passes with each fault target failing on its bad input.
 `signoff/pending` is empty, and no sign-off item is open.
 
-| target | specification | release 1.0 (`26c9fcb`) | release 1.1 (`ea08644`) | source |
-|---|---|---|---|---|
-| hold cells | at most 4.0% of cell area over the block (release 1.1), under 8% (specification) | 7.6% (8,114 buffers) | 3.1% (3,978 cells, 233.5 um2) | `make power-report`, `make check-final-top` |
-| standard-cell leakage at SS, 100 C | at least 25% below release 1.0 | 1,358.1 uW | 361.5 uW, 73.4% lower | `make power-report`, kit's Liberty |
-| total power at TT, workload | reported | 55.48 mW (46.95 mW in the memories) | 54.99 mW | sign-off |
-| cell area | reported | 7,791.4 um2 (top and two lanes) | 7,435.2 um2 | `make power-report` |
-| core_clk, lane | 850 MHz (1176 ps) at SS; func setup at least +15 ps | setup +20.6 ps, hold +10.6 ps | setup +18.2 ps, hold +11.3 ps | sign-off |
-| core_clk, top | 850 MHz | setup +147.9 ps (func, SS), hold +4.6 ps (capture, FF) | setup +127.2 ps (func, SS), hold +14.3 ps (FF) | sign-off |
-| AHB-Lite ports | 1,250 ps in and out, `hresetn` included | `hresetn` +911.6 ps, `hreadyout` +984.3 ps (func, SS) | met in every mode (sign-off port budgets) | sign-off |
-| flat timing | setup at least +15 ps (func, SS), hold at least +5 ps at FF, every mode | setup +19.9 ps, hold +8.3 ps | setup +17.4 ps, hold +9.6 ps | `make flat-timing` |
-| core_clk insertion | at most 350 ps at every corner | 314.4 ps (SS), 244.8 ps (TT), 206.3 ps (FF) | 312.3 ps (SS), 238.5 ps (TT), 200.8 ps (FF) | `make clock-report` |
-| core_clk skew | at most 80 ps at every corner | 58.2 ps (SS), 59.7 ps (TT), 62.4 ps (FF) | 41.0 ps (SS), 38.9 ps (TT), 45.6 ps (FF) | same |
-| shift clock skew | at most 80 ps each | at most 50.9 ps | at most 41.0 ps | same |
-| trunks | at most 120 ps to each lane pin at SS (plan) | 91.4 to 116.7 ps | 98.1 to 116.1 ps | same |
-| lane tree | at most 210 ps at SS (plan) | 195.1 to 204.8 ps; skew 30.9 ps over the lane's registers | 196.2 to 206.4 ps; skew 31.4 ps over the lane's registers | same, and `make lane-clocks` |
-| shift through lockup latches | setup met in shift | 0.0 ps at the latches | borrow, window left and launched slack listed per latch | `make worst-paths` |
-| throughput | at least 980 bins per 1000 cycles a lane | 999.3 (1.70 Gbins/s, 220.6 Mnodes/s at 7.701 bins per node) | same | bench run workload |
-| die area | 19,100 to 19,120 um2 | 19,109.7 um2 | 19,109.7 um2 | sign-off goal |
-| cells | about 51,000 | 48,469 at synthesis, 57,218 routed | 48,469 at synthesis, 53,117 routed | ORFS synthesis, `make power-report` |
-| SLVT share | at most 32% of cells | 18.8% | 3.1% | `make check-final-top` |
-| scan | 24 chains within 5% | 24 chains of 360 or 361 flops, shift simulation passes | same | `make scan-shift` |
-| IR drop, sign-off | top 2.0%, lane 0.4% at the workload | top 0.84%, lane 0.28% | top 0.83%, lane 0.28% | sign-off |
-| IR drop, 1.25 times | 3% per rail, functional and shift | worst 0.964% | worst shift group 0.848% (VSS) | `make ir-lane ir-top` |
-| DRC, LVS | no class of error beyond a stock block's | pass; 110 of the top's 204 and 75 of the lane's 88 windows drawn | pass; further draws not run on the release 1.1 GDS | sign-off, `make drc-coverage` |
+| target | specification | release 1.0 (`26c9fcb`) | release 1.1 (`ea08644`) | release 1.2, three lanes (open) | source |
+|---|---|---|---|---|---|
+| hold cells | at most 4.0% of cell area over the block (release 1.1), under 8% (specification) | 7.6% (8,114 buffers) | 3.1% (3,978 cells, 233.5 um2) | open | `make power-report`, `make check-final-top` |
+| standard-cell leakage at SS, 100 C | at least 25% below release 1.0 | 1,358.1 uW | 361.5 uW, 73.4% lower | lane 177.2 uW after swaps (lane3l-1); block open | `make power-report`, kit's Liberty |
+| total power at TT, workload | reported | 55.48 mW (46.95 mW in the memories) | 54.99 mW | lane 27.41 mW (lane3l-1); block open | sign-off |
+| cell area | reported | 7,791.4 um2 (top and two lanes) | 7,435.2 um2 | lane 3,620.7 um2 (lane3l-1) | `make power-report` |
+| core_clk, lane | 850 MHz (1176 ps) at SS; func setup at least +15 ps | setup +20.6 ps, hold +10.6 ps | setup +18.2 ps, hold +11.3 ps | setup +5.1 ps, hold +8.5 ps (lane3l-1, missed) | sign-off |
+| core_clk, top | 850 MHz | setup +147.9 ps (func, SS), hold +4.6 ps (capture, FF) | setup +127.2 ps (func, SS), hold +14.3 ps (FF) | open: top not routed (top3l-1) | sign-off |
+| AHB-Lite ports | 1,250 ps in and out, `hresetn` included | `hresetn` +911.6 ps, `hreadyout` +984.3 ps (func, SS) | met in every mode (sign-off port budgets) | open | sign-off |
+| flat timing | setup at least +15 ps (func, SS), hold at least +5 ps at FF, every mode | setup +19.9 ps, hold +8.3 ps | setup +17.4 ps, hold +9.6 ps | open | `make flat-timing` |
+| core_clk insertion | at most 350 ps at every corner | 314.4 ps (SS), 244.8 ps (TT), 206.3 ps (FF) | 312.3 ps (SS), 238.5 ps (TT), 200.8 ps (FF) | open | `make clock-report` |
+| core_clk skew | at most 80 ps at every corner | 58.2 ps (SS), 59.7 ps (TT), 62.4 ps (FF) | 41.0 ps (SS), 38.9 ps (TT), 45.6 ps (FF) | open | same |
+| shift clock skew | at most 80 ps each | at most 50.9 ps | at most 41.0 ps | open | same |
+| trunks | at most 120 ps to each lane pin at SS (plan) | 91.4 to 116.7 ps | 98.1 to 116.1 ps | plan 145 ps: far pin 133.3 ps at SS on placement (top3l-trunks-2) | same |
+| lane tree | at most 210 ps at SS (plan) | 195.1 to 204.8 ps; skew 30.9 ps over the lane's registers | 196.2 to 206.4 ps; skew 31.4 ps over the lane's registers | plan 185 ps: 141.8 to 192.8 ps (lane3l-1, lane alone) | same, and `make lane-clocks` |
+| shift through lockup latches | setup met in shift | 0.0 ps at the latches | borrow, window left and launched slack listed per latch | open | `make worst-paths` |
+| throughput | at least 980 bins per 1000 cycles a lane | 999.3 (1.70 Gbins/s, 220.6 Mnodes/s at 7.701 bins per node) | same | 999.3 a lane, 2,995.3 for the block (2.55 Gbins/s), lane3l-1 bench | bench run workload |
+| die area | 19,100 to 19,120 um2 | 19,109.7 um2 | 19,109.7 um2 | 27,900 to 29,250 um2, 1.38 to 1.42: 28,329.5 um2, 1.394 (derived) | sign-off goal |
+| cells | about 51,000 | 48,469 at synthesis, 57,218 routed | 48,469 at synthesis, 53,117 routed | 23,744 a lane at synthesis, 25,749 placed (lane3l-1) | ORFS synthesis, `make power-report` |
+| SLVT share | at most 32% of cells | 18.8% | 3.1% | open | `make check-final-top` |
+| scan | 24 chains within 5% | 24 chains of 360 or 361 flops, shift simulation passes | same | lane: 8 chains of 528 or 529; top open | `make scan-shift` |
+| IR drop, sign-off | top 2.0%, lane 0.4% at the workload | top 0.84%, lane 0.28% | top 0.83%, lane 0.28% | lane 0.235% (lane3l-1); top open | sign-off |
+| IR drop, 1.25 times | 3% per rail, functional and shift | worst 0.964% | worst shift group 0.848% (VSS) | open; release 1.1 lane VDD share in shift 0.528% over 0.5% (known miss) | `make ir-lane ir-top` |
+| DRC, LVS | no class of error beyond a stock block's | pass; 110 of the top's 204 and 75 of the lane's 88 windows drawn | pass; further draws not run on the release 1.1 GDS | lane pass (lane3l-1); top open | sign-off, `make drc-coverage` |
 
-Release 1.0's figures are from runs lane-close-2 and top-close-5, and release 1.1's from run release-1.1.
+Release 1.0's figures are from runs lane-close-2 and top-close-5, and release 1.1's from run release-1.1, which a clean checkout of `ea08644` reproduced exactly (run release-1.1-check).
+The release 1.2 column holds the first runs of the three-lane derivative (run record derivative, commits `7875ffa` to `f5722f6`); release 1.2 is not made, and every entry marked open is still to be measured or met.
 Throughput scales with the lane count: the statement of work's 2.55 Gbins/s and 425 Mnodes/s assume three lanes and six bins per node, and the block holds two lanes, as the statement of work accepts after trial synthesis.
 Mutants: the lane's bench catches 27 of 30 and 19 of 20 in control logic, and the top's 30 of 30 and 20 of 20.
 The four lane survivors are argued equivalent in the testbench README.
 Coverage by the sign-off command reaches 100% of the lines and branches at both levels, and CI runs it.
 
+Known misses of release 1.1: at 1.25 times the shift workload the lane's own VDD drop is 0.528%, over the 0.5% share that the design review (DR-44) gives the lane, though the block's total of 0.848% is inside the 3% limit (run release-1.1-check).
+Its scan-shift fault target did not test the lockup-latch fault: the target looked for `DLLx1_ASAP7_75t_R`, which the leakage swaps had turned into SLVT latches, so that fault was skipped without an error. The target now matches latches of every threshold, and on the release 1.1 build it rejects the fault (8 of 24 chains fail).
+
 Weak points: flat setup at SS is +17.4 ps, inside lane 1 on paths from its inputs, and the lane's own worst is +18.2 ps on configuration register paths; flat hold at FF is +9.6 ps.
 Some lane pins lead to about 10 fF of wire inside the lane that the lane's Liberty view does not show.
 The memories' leakage and power rest on their typical-only view and are estimates.
 The block's Liberty views give `core_clk` insertion below the flat clock report, as the integration notes explain.
-DRC coverage by further seeds (`make drc-coverage`) ran on the release 1.0 lane GDS only (seeds 5 to 9, 80 of 88 windows); on the release 1.1 GDS only sign-off's own draw and lane seed 1 ran, so 8 lane and 94 top windows stay unchecked by any draw.
+DRC coverage by further seeds (`make drc-coverage`) on the release 1.1 GDS of run release-1.1-check had reached 81 of the lane's 88 windows after seed 13, with no violation, and the top's draws had not started when this README was written, so 94 top windows stay unchecked by any draw.
+
+## Three-lane derivative (release 1.2, open)
+
+The derivative `helmond_oce_3l` carries the three lanes and 12 SRAMs that the statement of work plans, for 2.55 Gbins/s.
+It is the frozen RTL with `LANES` = 3: `rtl/top3l/helmond_oce_3l.sv` instantiates `helmond_oce` with three lanes and adds no logic, and its levels are `oce_lane_3l` (the lane hardened to a 133.38 x 58.86 um strip, three instances, cell name still `oce_lane`) and `helmond_oce_3l` (die 142.56 x 198.72 um).
+Each level has its own design description, sign-off configuration and locked limits, and the derivative builds into `build_3l` through the same targets with `-3l` appended (`make signoff-lane-3l`, `make release-3l`).
+The bench takes the lane count and the top's name from the defines `OCE_LANES` and `OCE_TOP`, and its three-lane cases are in `tests/cases_3l`.
+The two-lane block stays the product's main configuration.
+Its flow scripts changed only where a derivative option is read, each off by default, and its own checks gained the lane-pin spread of the clock report, but a two-lane `make release` from a clean checkout of the current commit has not been run yet.
+
+State of the derivative, from the run record derivative:
+
+- The outline was derived from the placed levels at 53% and 1.4:1 and is in the specification.
+- Trunks: on the placed top the far lane's pin is at 133.3 ps at SS against the plan's 145 ps, and the lane pins lie within 12 ps of each other at SS, TT and FF.
+- The lane was routed and signed off once (run lane3l-1) with `SIGNOFF FAIL` on two tied-off scan port lists, two unbuffered scan inputs and the missing record; func setup at SS was +5.1 ps against the +15 ps margin, and its tree 141.8 to 192.8 ps against 185 ps, because the tree builder's delay buffers put the ungated registers late. Fixes for all of these are in the flow, and run lane3l-2 rebuilds the lane with them.
+- The top stopped at global routing with congestion over the west end of lane 0 (run top3l-1); its cause is open.
+- Release 1.2 has not been made, and CI runs the function checks of both tops.
 
 ## Release 1.1
 
 Release 1.1 was built from a clean checkout of commit `7db0557` into an empty build folder on 8 threads (run release-1.1), and its fixes up to commit `d844344` were rebuilt in that checkout from the stage each changed: the lane from its leakage swaps, the top from its floorplan and then from its tree.
 Both levels were then signed off with `--record`, and the recorded figures were committed as `ea08644`.
 `make release` then ran in the same checkout at `ea08644`, whose flow inputs equal those of `d844344`: `SIGNOFF PASS oce_lane` and `SIGNOFF PASS helmond_oce` with the release bars and every recorded figure within its tolerance, every own check and fault target passed (power-report among them), and the hand-off set was built and read back.
-A clean checkout of `ea08644` has not been run through `make release` from an empty build folder; that run is open.
+A clean checkout of `ea08644` was then run through `make release NUM_CORES=8` from an empty build folder (run release-1.1-check, 61 minutes): both levels gave `SIGNOFF PASS`, every own check passed, and the netlists, sign-off figures, flat timing, clock, power and IR reports equal those of run release-1.1.
+Hold cells by level and class are in runs/hold_release_1_1.rst (`make hold-report`).
 The earlier failed runs of the release (release-1.1-a to c) are in run record hold-leakage, and the tables are in runs/power_release_1_1.rst and runs/release_1_1_paths_*.rst.
 
 ## Release 1.0
@@ -102,7 +124,10 @@ It also needs OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosy
                            # seeds in a row add none; lists the windows never drawn
     make power-report      # cell area, hold cells, cells and leakage by threshold at SS and TT, and
                            # sign-off's power, for each level and the whole block
-    python3 tests/gen_cases.py   # regenerates tests/cases from the reference model
+    make hold-report       # hold cells by level and by class (scan connection, lane data input, other)
+    make trunk-report      # core_clk at each lane pin on the top's tree stage, one corner a session
+    make TARGET-3l         # any target above for the three-lane derivative, in build_3l
+    python3 tests/gen_cases.py   # regenerates tests/cases and tests/cases_3l from the reference model
 
 The project's own checks are separate targets, each with a fault target that must fail on a bad input: `check-final-lane` and `check-final-top` (outline, pins, layers, chains, hold-buffer and SLVT shares; `check-final-fault`), `scan-shift` (`scan-shift-fault`), `four-state` (`four-state-fault`), `flat-timing` (`flat-timing-fault`), `clock-report` (`clock-report-fault`), `ir-lane` and `ir-top` (`ir-fault`), `worst-paths` (`worst-paths-fault`), `power-report` (`power-report-fault`), `ir-maps` (`ir-maps-fault`), `drc-seeds` and `drc-coverage` (`drc-seeds-fault`) and `handoff` (`handoff-fault`).
 `lane-clocks` reports the lane's register clock arrival by clock gate.
@@ -110,14 +135,14 @@ The project's own checks are separate targets, each with a fault target that mus
 Sign-off reads the build folder relative to the project (`build`), because it records the files it judges only there, and the top's level check needs the lane's run on the same GDS.
 
 `.ci/run` installs what CI needs and calls `make ci`.
-Build results go to `build/`, which can be a link to a cache folder.
+Build results go to `build/` and the derivative's to `build_3l/`, each of which can be a link to a cache folder.
 
 ## Contents
 
 | folder | contents |
 |---|---|
 | `doc/` | specification, interface, implementation plan, integration notes, design review table |
-| `rtl/` | SystemVerilog of the lane (`rtl/lane`), the top (`rtl/top`), wrappers (`rtl/lib`) and the project's own macro models (`rtl/models`) |
+| `rtl/` | SystemVerilog of the lane (`rtl/lane`), the top (`rtl/top`), the derivative's top (`rtl/top3l`), wrappers (`rtl/lib`) and the project's own macro models (`rtl/models`) |
 | `model/` | bit-exact Python reference model, reference decoder and register map |
 | `tests/` | model tests, the case generator and the generated cases |
 | `tb/` | self-checking top-level testbench |
