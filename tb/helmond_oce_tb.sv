@@ -1,8 +1,17 @@
 `timescale 1ns/1ps
 
+// lane count and top module of the configuration under test
+`ifndef OCE_LANES
+`define OCE_LANES 2
+`endif
+`ifndef OCE_TOP
+`define OCE_TOP helmond_oce
+`endif
+
 module helmond_oce_tb;
 
-  localparam int LANES = 2;
+  localparam int LANES = `OCE_LANES;
+  localparam int LAST_LANE = LANES - 1;
   localparam int NODE_MAX = 16384;
   localparam int WORD_MAX = 4096;
   localparam int CFG_MAX = 128;
@@ -12,6 +21,8 @@ module helmond_oce_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam int SWEEP_MARGIN = 32;
   localparam longint STALL_CYCLES = 30000;
+  localparam int WORKLOAD_NODES_MIN = 2500;
+  localparam real CORE_MHZ = 850.0;
 
   // register map
   localparam logic [15:0] REG_CTRL = 16'h000;
@@ -130,7 +141,7 @@ module helmond_oce_tb;
   logic hready_other = 1'b1;
   assign hready = hready_forced ? hready_other : hreadyout;
 
-  helmond_oce dut (
+  `OCE_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .hclk(hclk),
@@ -251,12 +262,19 @@ module helmond_oce_tb;
     end
   endtask
 
+  // each lane count has its own case folder, tests/cases for two lanes
+  function automatic string case_root();
+    if (LANES == 2)
+      return "tests/cases";
+    return $sformatf("tests/cases_%0dl", LANES);
+  endfunction
+
   task automatic load_case(int lane, string name, int index);
     string folder;
     string path;
     int lasts;
 
-    folder = $sformatf("tests/cases/%s/", name);
+    folder = $sformatf("%s/%s/", case_root(), name);
     lane_case[lane] = name;
     node_count[lane] = 0;
     word_count[lane] = 0;
@@ -956,6 +974,8 @@ module helmond_oce_tb;
         disable_in_flight(0);
       if (lanes[1])
         disable_in_flight(1);
+      if (LANES > 2 && lanes[LAST_LANE])
+        disable_in_flight(LAST_LANE);
     join
   endtask
 
@@ -1042,6 +1062,13 @@ module helmond_oce_tb;
     realtime end_ns;
     longint node_sum;
     longint bin_sum;
+    longint block_first;
+    longint block_last;
+    longint block_window;
+    longint block_latest;
+    real block_rate;
+    int unsigned fewest_bins;
+    int unsigned most_bins;
 
     for (int k = 0; k < LANES; k++)
       load_case(k, "workload", k);
@@ -1092,6 +1119,39 @@ module helmond_oce_tb;
         end_ns = accept_time[k][node_count[k]-1];
     end
     $display("FIGURE lane_bins_per_kcycle %0.1f", slowest);
+
+    // all lanes together, from the first lane's first node taken to the last lane's last word
+    if (LANES > 2) begin
+      block_first = accept_cycle[0][0];
+      block_latest = accept_cycle[0][0];
+      block_last = word_cycle[0][word_count[0]-1];
+      fewest_bins = slice_bins[0][0];
+      most_bins = slice_bins[0][0];
+      for (int k = 0; k < LANES; k++) begin
+        if (accept_cycle[k][0] < block_first)
+          block_first = accept_cycle[k][0];
+        if (accept_cycle[k][0] > block_latest)
+          block_latest = accept_cycle[k][0];
+        if (word_cycle[k][word_count[k]-1] > block_last)
+          block_last = word_cycle[k][word_count[k]-1];
+        if (slice_bins[k][0] < fewest_bins)
+          fewest_bins = slice_bins[k][0];
+        if (slice_bins[k][0] > most_bins)
+          most_bins = slice_bins[k][0];
+        if (node_count[k] < WORKLOAD_NODES_MIN)
+          fail($sformatf("workload lane %0d: %0d nodes, fewer than the %0d that the block figure needs", k, node_count[k], WORKLOAD_NODES_MIN));
+      end
+      if (100 * (most_bins - fewest_bins) > fewest_bins)
+        fail($sformatf("workload: slice bin counts from %0d to %0d differ by more than 1%%", fewest_bins, most_bins));
+      block_window = block_last - block_first;
+      block_rate = 1000.0 * bin_sum / block_window;
+      if (block_rate > 1000.0 * LANES)
+        fail($sformatf("workload: %0d bins in a block window of %0d cycles, more than one bin a cycle per lane", bin_sum, block_window));
+      $display("workload block: %0d bins, %0d nodes, window %0d cycles, first nodes taken over %0d cycles, slices of %0d to %0d bins",
+               bin_sum, node_sum, block_window, block_latest - block_first, fewest_bins, most_bins);
+      $display("FIGURE block_bins_per_kcycle %0.1f", block_rate);
+      $display("workload at %0.0f MHz: %0.3f Gbins/s, %0.1f Mnodes/s", CORE_MHZ, block_rate * CORE_MHZ * 1.0e-6, CORE_MHZ * node_sum / block_window);
+    end
     $display("FIGURE bins_per_node %0.3f", real'(bin_sum) / node_sum);
     $display("FIGURE sweep_cycles %0d", sweep_max);
     $display("FIGURE flush_cycles %0d", flush_max);
@@ -1111,11 +1171,15 @@ module helmond_oce_tb;
     // traffic on every lane
     load_case(0, "ctx_reuse", 0);
     load_case(1, "back_to_back", 1);
+    if (LANES > 2)
+      load_case(LAST_LANE, "back_to_back", LAST_LANE);
     for (int k = 0; k < LANES; k++)
       program_lane(k, 0);
     start_lane(0, SOURCE_ALWAYS, SINK_ALWAYS);
     start_lane(1, SOURCE_RANDOM, SINK_RANDOM);
-    wait (source_next[0] >= 150 && sink_next[0] >= 4 && sink_next[1] >= 2);
+    if (LANES > 2)
+      start_lane(LAST_LANE, SOURCE_ALWAYS, SINK_BURSTY);
+    wait (source_next[0] >= 150 && sink_next[0] >= 4 && sink_next[1] >= 2 && sink_next[LAST_LANE] >= 2);
 
     // reset while a lane write is in flight
     // The reset lands within two core_clk edges of the address phase, before the request can have
@@ -1177,6 +1241,8 @@ module helmond_oce_tb;
       program_lane(k, 0);
     start_lane(0, SOURCE_ALWAYS, SINK_SPARSE);
     start_lane(1, SOURCE_RANDOM, SINK_RANDOM);
+    if (LANES > 2)
+      start_lane(LAST_LANE, SOURCE_RANDOM, SINK_BURSTY);
     disable_lanes('1);
     for (int k = 0; k < LANES; k++)
       finish_lane(k);
@@ -1201,6 +1267,13 @@ module helmond_oce_tb;
     load_case(1, "small", 1);
     program_lane(0, 0);
     start_lane(0, SOURCE_ALWAYS, SINK_RANDOM);
+
+    // a third lane codes its long workload slice through every phase
+    if (LANES > 2) begin
+      load_case(LAST_LANE, "workload", LAST_LANE);
+      program_lane(LAST_LANE, 0);
+      start_lane(LAST_LANE, SOURCE_RANDOM, SINK_RANDOM);
+    end
     origin_z = 32'h0000_1A2B;
     params = 32'h0050_0A20;
     origin_xy = 32'h0;
@@ -1276,6 +1349,8 @@ module helmond_oce_tb;
       reg_check(lane_reg(1, REG_ORIGIN_Z), origin_z, $sformatf("phase %0d lane 1 ORIGIN_Z", phase));
       reg_check(lane_reg(1, REG_PARAMS), params, $sformatf("phase %0d lane 1 PARAMS", phase));
       reg_check(lane_reg(0, REG_CTRL), 32'h1, $sformatf("phase %0d lane 0 CTRL", phase));
+      if (LANES > 2)
+        reg_check(lane_reg(LAST_LANE, REG_CTRL), 32'h1, $sformatf("phase %0d lane %0d CTRL", phase, LAST_LANE));
       reg_check(lane_reg(1, REG_CTRL), 32'h0, $sformatf("phase %0d lane 1 CTRL", phase));
       reg_check(lane_reg(1, REG_STATUS), STATUS_IDLE, $sformatf("phase %0d lane 1 STATUS", phase));
     end
@@ -1283,7 +1358,9 @@ module helmond_oce_tb;
     // lanes at or above LANES
     reg_error(1'b1, lane_reg(LANES, REG_ORIGIN_XY), 32'h0AAA_0555, 3'd2, $sformatf("lane %0d ORIGIN_XY write after the hresetn phases", LANES));
     reg_error(1'b0, lane_reg(LANES, REG_CTRL), '0, 3'd2, $sformatf("lane %0d CTRL read after the hresetn phases", LANES));
-    reg_error(1'b1, lane_reg(LANES + 1, REG_ORIGIN_XY), 32'h0AAA_0555, 3'd2, $sformatf("lane %0d ORIGIN_XY write after the hresetn phases", LANES + 1));
+    // with three lanes the next block is the shared registers, not a lane
+    if (LANES + 1 < 4)
+      reg_error(1'b1, lane_reg(LANES + 1, REG_ORIGIN_XY), 32'h0AAA_0555, 3'd2, $sformatf("lane %0d ORIGIN_XY write after the hresetn phases", LANES + 1));
 
     reg_check(lane_reg(1, REG_ORIGIN_XY), origin_xy, "after the hresetn phases lane 1 ORIGIN_XY");
     for (int i = 0; i < 12; i++)
@@ -1293,6 +1370,13 @@ module helmond_oce_tb;
     sink_hold[0] = 1;
     reg_write(lane_reg(0, REG_CTRL), 32'h0, "lane 0 disable in mid-slice");
     sink_hold[0] = 0;
+    if (LANES > 2) begin
+      if (source_next[LAST_LANE] >= node_count[LAST_LANE] - 1)
+        fail($sformatf("bench: lane %0d finished its slice before the hresetn phases ended, so they did not all fall in mid-traffic", LAST_LANE));
+      sink_hold[LAST_LANE] = 1;
+      reg_write(lane_reg(LAST_LANE, REG_CTRL), 32'h0, $sformatf("lane %0d disable in mid-slice", LAST_LANE));
+      sink_hold[LAST_LANE] = 0;
+    end
 
     // lane 1 still takes a full configuration and codes
     program_lane(1, 0);
@@ -1332,6 +1416,11 @@ module helmond_oce_tb;
           finish_lane(1);
         end
       end
+      if (LANES > 2) begin
+        start_lane(LAST_LANE, SOURCE_RANDOM, SINK_BURSTY);
+        disable_in_flight(LAST_LANE);
+        finish_lane(LAST_LANE);
+      end
     join
   endtask
 
@@ -1341,6 +1430,8 @@ module helmond_oce_tb;
 
     load_case(0, "back_to_back", 0);
     load_case(1, "back_to_back", 1);
+    if (LANES > 2)
+      load_case(LAST_LANE, "back_to_back", LAST_LANE);
     for (int k = 0; k < LANES; k++)
       program_lane(k, 0);
     widen_laser_count(1, 7'd127);
@@ -1381,6 +1472,11 @@ module helmond_oce_tb;
         disable_in_flight(1);
         finish_lane(1);
       end
+      if (LANES > 2) begin
+        start_lane(LAST_LANE, SOURCE_ALWAYS, SINK_BURSTY);
+        disable_in_flight(LAST_LANE);
+        finish_lane(LAST_LANE);
+      end
     join
   endtask
 
@@ -1390,6 +1486,8 @@ module helmond_oce_tb;
 
     load_case(0, "reload", 0);
     load_case(1, "small", 1);
+    if (LANES > 2)
+      load_case(LAST_LANE, "small", LAST_LANE);
     if (cfg_lines[0][1] == 0)
       fail("case reload lane 0: cfg2_0.hex is missing or empty");
     for (int k = 0; k < LANES; k++)
@@ -1397,7 +1495,15 @@ module helmond_oce_tb;
     first_two = slice_first_node[0][1];
     start_lane(0, SOURCE_ALWAYS, SINK_RANDOM);
     start_lane(1, SOURCE_RANDOM, SINK_ALWAYS);
-    disable_in_flight(1);
+    if (LANES > 2) begin
+      start_lane(LAST_LANE, SOURCE_ALWAYS, SINK_RANDOM);
+      fork
+        disable_in_flight(1);
+        disable_in_flight(LAST_LANE);
+      join
+    end else begin
+      disable_in_flight(1);
+    end
 
     // table writes refused while the lane codes
     wait (source_next[0] >= 40);
@@ -1509,14 +1615,20 @@ module helmond_oce_tb;
     reg_error(1'b1, lane_reg(1, 16'h2FC), 32'h1, 3'd2, "unmapped lane 1 write");
 
     // lanes at or above LANES
-    reg_error(1'b0, 16'h0800, '0, 3'd2, "lane 2 CTRL read");
-    reg_error(1'b1, 16'h0800, 32'h1, 3'd2, "lane 2 CTRL write");
-    reg_error(1'b0, 16'h0804, '0, 3'd2, "lane 2 STATUS read");
-    reg_error(1'b1, 16'h0808, 32'h1234_5678, 3'd2, "lane 2 ORIGIN_XY write");
-    reg_error(1'b1, 16'h0810, 32'h0040_0205, 3'd2, "lane 2 PARAMS write");
-    reg_error(1'b0, 16'h0820, '0, 3'd2, "lane 2 NODES read");
-    reg_error(1'b0, 16'h0900, '0, 3'd2, "lane 2 LASER[0] read");
-    reg_error(1'b1, 16'h0BFC, 32'h1, 3'd2, "lane 2 LASER[63] write");
+    if (LANES < 3) begin
+      reg_error(1'b0, 16'h0800, '0, 3'd2, "lane 2 CTRL read");
+      reg_error(1'b1, 16'h0800, 32'h1, 3'd2, "lane 2 CTRL write");
+      reg_error(1'b0, 16'h0804, '0, 3'd2, "lane 2 STATUS read");
+      reg_error(1'b1, 16'h0808, 32'h1234_5678, 3'd2, "lane 2 ORIGIN_XY write");
+      reg_error(1'b1, 16'h0810, 32'h0040_0205, 3'd2, "lane 2 PARAMS write");
+      reg_error(1'b0, 16'h0820, '0, 3'd2, "lane 2 NODES read");
+      reg_error(1'b0, 16'h0900, '0, 3'd2, "lane 2 LASER[0] read");
+      reg_error(1'b1, 16'h0BFC, 32'h1, 3'd2, "lane 2 LASER[63] write");
+    end else begin
+      reg_error(1'b0, 16'h0C04, '0, 3'd2, "lane 3 STATUS read");
+      reg_error(1'b1, 16'h0C10, 32'h0040_0205, 3'd2, "lane 3 PARAMS write");
+      reg_error(1'b0, 16'h0C20, '0, 3'd2, "lane 3 NODES read");
+    end
     reg_error(1'b0, 16'h0C00, '0, 3'd2, "lane 3 CTRL read");
     reg_error(1'b1, 16'h0C00, 32'h1, 3'd2, "lane 3 CTRL write");
     reg_error(1'b1, 16'h0C08, 32'h1234_5678, 3'd2, "lane 3 ORIGIN_XY write");
@@ -1646,8 +1758,12 @@ module helmond_oce_tb;
     reg_check(lane_reg(1, REG_LASER + 16'd40), 32'h0000_1357, "lane 1 LASER[10] after the refused write");
     reg_check(lane_reg(1, REG_ORIGIN_Z), 32'h0000_0ACE, "lane 1 ORIGIN_Z after the refused write");
     reg_write(lane_reg(0, REG_CTRL), 32'h1, "lane 0 enable");
+    if (LANES > 2)
+      reg_write(lane_reg(LAST_LANE, REG_CTRL), 32'h1, $sformatf("lane %0d enable", LAST_LANE));
     repeat (300) @(posedge core_clk);
     reg_check(lane_reg(0, REG_STATUS), STATUS_RUN, "lane 0 STATUS after its sweep, waiting for nodes");
+    if (LANES > 2)
+      reg_check(lane_reg(LAST_LANE, REG_STATUS), STATUS_RUN, $sformatf("lane %0d STATUS after its sweep, waiting for nodes", LAST_LANE));
 
     // enable cleared before any node of a slice
     for (int k = 0; k < LANES; k++) begin
@@ -1666,6 +1782,8 @@ module helmond_oce_tb;
       laser_guard(k);
     present_lane(0, SOURCE_ALWAYS, SINK_ALWAYS);
     present_lane(1, SOURCE_RANDOM, SINK_RANDOM);
+    if (LANES > 2)
+      present_lane(LAST_LANE, SOURCE_SPARSE, SINK_RANDOM);
     repeat (40) @(posedge core_clk);
     for (int k = 0; k < LANES; k++)
       if (source_next[k] > 1)
@@ -1702,6 +1820,8 @@ module helmond_oce_tb;
     // the next enable sweeps in full and codes the slice again
     code_again(0, SOURCE_ALWAYS, SINK_ALWAYS);
     code_again(1, SOURCE_RANDOM, SINK_RANDOM);
+    if (LANES > 2)
+      code_again(LAST_LANE, SOURCE_ALWAYS, SINK_BURSTY);
     disable_lanes('1);
     for (int k = 0; k < LANES; k++)
       finish_lane(k);
@@ -1812,6 +1932,8 @@ module helmond_oce_tb;
     end
     start_lane(0, SOURCE_ALWAYS, SINK_ALWAYS);
     start_lane(1, SOURCE_RANDOM, SINK_RANDOM);
+    if (LANES > 2)
+      start_lane(LAST_LANE, SOURCE_RANDOM, SINK_SPARSE);
     disable_lanes('1);
     for (int k = 0; k < LANES; k++)
       finish_lane(k);
@@ -1837,6 +1959,10 @@ module helmond_oce_tb;
     end else begin
       $display("test %s seed %0d, core_clk %0.4f ns, hclk %0.4f ns", test, seed, core_period, hclk_period);
     end
+    if (LANES != 2)
+      $display("%0d lanes, cases from %s", LANES, case_root());
+    if (LANES < 2 || LANES > 3)
+      fail($sformatf("bench: %0d lanes, the bench drives 2 or 3", LANES));
 
     reset_all();
     case (test)

@@ -5,13 +5,14 @@ import random
 import shutil
 import sys
 from dataclasses import dataclass, field, replace
+from functools import partial
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY))
 
 from model.oce_model import (  # noqa: E402
-    CONTEXT_DIRECT_FLAG, CONTEXT_DUPLICATE, COORD_BITS, HALF_PROBABILITY, LANES, LASERS, MAX_DEPTH,
+    CONTEXT_DIRECT_FLAG, CONTEXT_DUPLICATE, COORD_BITS, HALF_PROBABILITY, LASERS, MAX_DEPTH,
     LaneEncoder, Node, Params, child_half, coding_bound, encode_slices)
 
 SEED = 2718
@@ -19,6 +20,9 @@ VOXEL = 0.01
 GROUND = (8192, 8192, 8000)
 MAX_RANGE = 60.0
 CONFIG_END = 0xFFFFFFFF00000000
+SLICE_BINS = 40000
+SLICE_BINS_TOLERANCE = 0.002
+SLICE_NODES_MIN = 2500
 
 
 # octree builder
@@ -186,27 +190,64 @@ def single(params, nodes):
     return Lane([params], [nodes]).encode()
 
 
-def workload():
+def workload(lanes=2):
     sectors = [(-20, 25, 0.8), (100, 145, 1.3)]
-    lanes = {}
-    for index, (sensor, (start, stop, step)) in enumerate(zip(SENSORS[:LANES], sectors)):
+    cases = {}
+    for index, (sensor, (start, stop, step)) in enumerate(zip(SENSORS[:lanes], sectors)):
         params = sensor.params(dmin=6, pth=0x90)
         points = sensor.scan(SCENE, start, stop, step)
-        lanes[index] = single(params, build_octree(points, params.dmin))
-    return lanes
+        cases[index] = single(params, build_octree(points, params.dmin))
+    return cases
 
 
-def back_to_back():
-    lanes = {}
-    for index, (sensor, slice_count) in enumerate(zip(SENSORS[:2], (4, 3))):
+def azimuth_order(sensor, start, step, columns, tag):
+    points = []
+    for k in range(columns):
+        azimuth = start + k * step
+        points += sensor.scan(SCENE, azimuth, azimuth + step, step, noise_seed=f"/{tag}/{k}")
+    return points
+
+
+def cut_to_bins(params, points, target):
+    # smallest prefix of the returns, in firing order, whose slice reaches the target bin count
+    low = 1
+    high = len(points)
+    while low < high:
+        middle = (low + high) // 2
+        nodes = build_octree(points[:middle], params.dmin)
+        if encode_slices([params], [nodes])[0].bin_count >= target:
+            high = middle
+        else:
+            low = middle + 1
+    return single(params, build_octree(points[:low], params.dmin))
+
+
+def balanced_workload(lanes=3):
+    # The block figure spans the first lane's first bin to the last lane's last bin, so the lanes
+    # start together on slices of equal bin counts and none of them idles at the end.
+    sectors = [(-20, 0.8, 80), (100, 1.3, 45), (220, 0.8, 90)]
+    cases = {}
+    for index, (sensor, (start, step, columns)) in enumerate(zip(SENSORS[:lanes], sectors)):
+        params = sensor.params(dmin=6, pth=0x90)
+        points = azimuth_order(sensor, start, step, columns, f"workload{index}")
+        cases[index] = cut_to_bins(params, points, SLICE_BINS)
+    bins = [lane.results[0].bin_count for lane in cases.values()]
+    assert SLICE_BINS <= min(bins) and max(bins) <= SLICE_BINS * (1 + SLICE_BINS_TOLERANCE), bins
+    assert min(len(lane.slices[0]) for lane in cases.values()) >= SLICE_NODES_MIN
+    return cases
+
+
+def back_to_back(lanes=2):
+    cases = {}
+    for index, (sensor, slice_count) in enumerate(zip(SENSORS[:lanes], (4, 3, 5))):
         params = sensor.params(dmin=6, pth=0x90)
         slices = []
         for k in range(slice_count):
             start = -50 + 120 * index + 25 * k
             points = sensor.scan(SCENE, start, start + 3, 1.0, noise_seed=str(k))
             slices.append(build_octree(points, params.dmin))
-        lanes[index] = Lane([params] * slice_count, slices).encode()
-    return lanes
+        cases[index] = Lane([params] * slice_count, slices).encode()
+    return cases
 
 
 def siblings():
@@ -351,14 +392,14 @@ def direct_shallow():
     return {0: Lane([params] * 3, slices).encode()}
 
 
-def small():
-    lanes = {}
-    for index, sensor in enumerate(SENSORS[:LANES]):
+def small(lanes=2):
+    cases = {}
+    for index, sensor in enumerate(SENSORS[:lanes]):
         params = sensor.params(dmin=6, pth=0x90)
         rings = range(len(sensor.elevations) // 2 - 4, len(sensor.elevations) // 2)
         points = sensor.scan(SCENE, 20 + 120 * index, 24 + 120 * index, 1.0, rings=rings)
-        lanes[index] = single(params, build_octree(points, params.dmin))
-    return lanes
+        cases[index] = single(params, build_octree(points, params.dmin))
+    return cases
 
 
 def reload():
@@ -385,6 +426,16 @@ CASES = {
     "small": small,
     "reload": reload,
 }
+
+# three-lane bench: lane 2 gets slices of its own wherever lane 1 has them
+CASES_3L = dict(CASES, workload=balanced_workload,
+                back_to_back=partial(back_to_back, 3), small=partial(small, 3))
+
+CONFIGURATIONS = {2: CASES, 3: CASES_3L}
+
+
+def case_folder(lanes):
+    return "cases" if lanes == 2 else f"cases_{lanes}l"
 
 
 # case files
@@ -480,20 +531,27 @@ def summary(name, lanes):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="write the test cases of tests/cases")
-    parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases")
+    parser = argparse.ArgumentParser(description="write the test cases of tests/cases and tests/cases_3l")
+    parser.add_argument("--output", type=Path, default=REPOSITORY / "tests",
+                        help="folder that takes cases and cases_3l")
+    parser.add_argument("--lanes", type=int, choices=sorted(CONFIGURATIONS), action="append",
+                        help="lane count of the bench configuration, default all")
     parser.add_argument("--quiet", action="store_true")
     arguments = parser.parse_args(argv)
-    for name, build in CASES.items():
-        lanes = build()
-        folder = arguments.output / name
-        if folder.exists():
-            shutil.rmtree(folder)
-        folder.mkdir(parents=True)
-        for index, lane in sorted(lanes.items()):
-            write_lane(folder, index, lane)
+    for lane_count in arguments.lanes or sorted(CONFIGURATIONS):
+        root = arguments.output / case_folder(lane_count)
         if not arguments.quiet:
-            print("\n".join(summary(name, lanes)))
+            print(root)
+        for name, build in CONFIGURATIONS[lane_count].items():
+            lanes = build()
+            folder = root / name
+            if folder.exists():
+                shutil.rmtree(folder)
+            folder.mkdir(parents=True)
+            for index, lane in sorted(lanes.items()):
+                write_lane(folder, index, lane)
+            if not arguments.quiet:
+                print("\n".join(summary(name, lanes)))
 
 
 if __name__ == "__main__":

@@ -13,8 +13,9 @@ from model.oce_model import (  # noqa: E402
     CTRL, ID, LANES_REGISTER, LASER, MIN_BINS_PER_NODE, NODES, ORIGIN_XY, PARAMS, STATUS,
     COORD_BITS, LaneEncoder, Node, RegisterMap, split_slices, unpack_words)
 
-CASES = REPOSITORY / "tests" / "cases"
+CASE_FOLDERS = {2: REPOSITORY / "tests" / "cases", 3: REPOSITORY / "tests" / "cases_3l"}
 CONFIG_END = 0xFFFFFFFF00000000
+WORKLOAD_NODES_MIN = 2500
 
 
 def read_hex(path):
@@ -38,8 +39,8 @@ class LaneCase:
     meta: list
 
 
-def load_lane(folder, lane):
-    registers = RegisterMap()
+def load_lane(folder, lane, lanes):
+    registers = RegisterMap(lanes)
     registers.apply(read_config(folder / f"cfg_{lane}.hex"))
     configs = [registers.lanes[lane].params()]
     number = 2
@@ -54,15 +55,17 @@ def load_lane(folder, lane):
                     read_hex(folder / f"meta_{lane}.hex"))
 
 
-LANE_CASES = sorted((folder.name, int(path.stem.split("_")[1]))
-                    for folder in CASES.iterdir() if folder.is_dir()
+LANE_CASES = sorted((lanes, folder.name, int(path.stem.split("_")[1]))
+                    for lanes, root in CASE_FOLDERS.items()
+                    for folder in root.iterdir() if folder.is_dir()
                     for path in folder.glob("cfg_*.hex"))
 
 
-@pytest.fixture(params=LANE_CASES, ids=[f"{case}-lane{lane}" for case, lane in LANE_CASES])
+@pytest.fixture(params=LANE_CASES, ids=[f"{CASE_FOLDERS[lanes].name}-{case}-lane{lane}"
+                                        for lanes, case, lane in LANE_CASES])
 def lane_case(request):
-    case, lane = request.param
-    return load_lane(CASES / case, lane)
+    lanes, case, lane = request.param
+    return load_lane(CASE_FOLDERS[lanes] / case, lane, lanes)
 
 
 def encode(lane_case):
@@ -161,12 +164,26 @@ def test_register_map():
     assert registers.access(ID, False).data == 0x0CE00100
 
 
+def test_three_lane_workload_is_balanced():
+    # the block figure needs three long slices that end together
+    folder = CASE_FOLDERS[3] / "workload"
+    metas = [read_hex(folder / f"meta_{lane}.hex") for lane in range(3)]
+    assert all(meta[2] == 1 and meta[0] >= WORKLOAD_NODES_MIN for meta in metas)
+    bins = [meta[4] for meta in metas]
+    assert 100 * (max(bins) - min(bins)) <= min(bins)
+    streams = {tuple(read_hex(folder / f"nodes_{lane}.hex")) for lane in range(3)}
+    assert len(streams) == 3
+
+
 def test_generator_reproduces_cases(tmp_path):
     import gen_cases
 
     gen_cases.main(["--output", str(tmp_path), "--quiet"])
-    written = sorted(p.relative_to(tmp_path) for p in tmp_path.rglob("*.hex"))
-    committed = sorted(p.relative_to(CASES) for p in CASES.rglob("*.hex"))
-    assert written == committed
-    for name in written:
-        assert (tmp_path / name).read_bytes() == (CASES / name).read_bytes(), name
+    for lanes, committed_root in CASE_FOLDERS.items():
+        written_root = tmp_path / gen_cases.case_folder(lanes)
+        written = sorted(p.relative_to(written_root) for p in written_root.rglob("*.hex"))
+        committed = sorted(p.relative_to(committed_root) for p in committed_root.rglob("*.hex"))
+        assert written == committed, committed_root.name
+        for name in written:
+            assert (written_root / name).read_bytes() == (committed_root / name).read_bytes(), \
+                f"{committed_root.name}/{name}"
