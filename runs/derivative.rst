@@ -102,7 +102,51 @@ The late launch at ``request_write`` costs those paths about 20 ps, and the late
 After the tree, delay buffers are now bypassed while the ungated registers' mean arrival stays more than half a buffer after the gated ones'.
 Trial lane3l-tree-2, on the placement of lane3l-1, bypassed one: the means were 185.2 and 172.1 ps.
 
-Run lane3l-2 rebuilds the lane from global placement with both fixes.
+Run lane3l-2 rebuilt the lane from global placement with both fixes (``make signoff-lane-3l VARIANT=run2``).
+The tree builder's first delay buffer was bypassed (ungated registers at 184.5 ps, gated at 171.6 ps on placement parasitics), and every chain enters through its buffer.
+
+.. code-block:: text
+
+   LANE CLOCKS 4234 registers, 140.0 to 177.7 ps at SS, skew 37.7 ps
+   SIGNOFF FAIL oce_lane_3l (not signed off): 27 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Only the record fails, because no figures of the derivative are recorded yet; they are recorded at the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - lane3l-1
+     - lane3l-2
+     - target
+   * - func setup at SS
+     - +5.1 ps
+     - +3.1 ps
+     - at least +15 ps
+   * - hold at FF, every mode
+     - +8.5 ps
+     - +9.0 ps
+     - at least +5 ps
+   * - registers' clock arrival at SS, lane alone
+     - 141.8 to 192.8 ps
+     - 140.0 to 177.7 ps
+     - 185 ps (plan)
+   * - skew over the lane's registers
+     - 51.1 ps
+     - 37.7 ps
+     - 40 ps (plan)
+   * - IR drop, workload
+     - 0.235%
+     - 0.235%
+     - 0.4%
+   * - power at TT
+     - 27.41 mW
+     - 27.39 mW
+     - reported
+
+The tree now meets the plan's 185 ps and 40 ps inside the lane, but setup did not gain: the worst paths still run from the lane's configuration registers (``u_lane_regs/request_addr[7]``) to the angular unit's ``pair_odd`` and ``pair_even`` registers, through the decode of the laser-table write, at +3.1 ps.
+The leakage swaps found 29 endpoints under their 25 ps floor before they started, so the miss is set before routing ends.
+The +15 ps margin of the lane is not met, and that closure is open.
 
 Top
 ===
@@ -119,3 +163,29 @@ Run top3l-1 built the top with the views of lane3l-1 and the trunks of top3l-tru
 The overflow sits over the west end of lane 0 and the channel below lane 1 (x 0 to 30 um, y 50 to 90 um), in cells whose capacity is zero.
 The nets there are those that cross lane 0 from the shared strip to lanes 1 and 2: register buses (``cfg_wdata``, ``sts_rdata``) and the chain ends of lanes 1 and 2 on their way to the lockup latches in the shared strip (``scan_lockup_22`` takes lane 2's chain 6 at y = 6.3 um from y = 138 um).
 The top is not routed, and the cause is open.
+
+IR drop of the lane
+===================
+
+``make ir-lane-3l`` on the GDS of lane3l-2, at 1.25 times each workload, with the whole lane shifting as one group:
+
+.. code-block:: text
+
+   level  workload group  rail  power mW  drop mV  drop %  verdict  worst at
+   lane   func     -      VDD      19.26     1.01   0.144   PASS     clkbuf_2_2_0_core_clk_regs (101.6820, 32.4000)
+   lane   shift    all    VDD      10.72     1.78   0.254   PASS     u_coder/low_adder/_271_ (132.5430, 24.8400)
+   lane   func     -      VSS      19.26     1.03   0.147   PASS     clkbuf_memory_0 (104.2740, 31.0500)
+   lane   shift    all    VSS      10.72     2.19   0.312   PASS     u_coder/low_adder/_270_ (132.9750, 25.1100)
+
+The lane holds its 0.5% share in both workloads, against 0.528% in shift for release 1.1's lane, with the M5 straps at half pitch.
+The top's share is open until the top is routed.
+
+Bench
+=====
+
+The derivative's bench runs every case with lane 2 coding too, and the workload run starts the three lanes within 39 cycles of each other on slices of 5,149, 5,231 and 4,967 nodes and 40,007, 40,004 and 40,000 bins.
+It gives 999.3 bins per 1000 cycles for the slowest lane and 2,995.3 for the block (120,011 bins over 40,066 cycles), which is 2.546 Gbins/s and 325.6 Mnodes/s at 850 MHz at 7.82 bins per node.
+Coverage is 100% of lines and branches at both levels, and the mutants caught are 27 of 30 and 19 of 20 in the lane and 29 of 30 and 17 of 20 at the top.
+Of the top's survivors, one (lane 2's output FIFO reserve one entry short) is a real gap that no case reaches, and it has no test yet.
+With the machine loaded, sign-off's bench check of the three-lane top took 47 s, over the 40 s that its description allows for all runs together; the runs take about 4 s, and the rest is the compile of the three-lane model.
+

@@ -84,3 +84,29 @@ The project's analysis of this run (``make ir-lane ir-top``) gives the worst fig
 The lane's VDD share in shift is missed by 0.028 points, at the coder's range adder (``u_coder/range_adder/_229_``, 100.22, 46.44 um).
 The block's total stays at 0.848% (shift, VSS), inside the 3% limit, and sign-off judges the functional workload only.
 This is a known miss of release 1.1, which is not rebuilt for it.
+
+DRC coverage
+============
+
+``make drc-coverage`` ran in the same checkout on the release's GDS, one level at a time at four threads, each seed drawing sign-off's 36 windows of the lane anew.
+The windows covered count sign-off's own draw of the release run too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane seeds
+     - windows covered, of 88
+   * - 1
+     - 57
+   * - 2 to 4
+     - 66, 70, 75
+   * - 5 to 9
+     - 76, 76, 76, 78, 80
+   * - 10 to 15
+     - 80, 81, 81, 81, 82, 83
+   * - 16 to 21
+     - 83 (no new window)
+
+No draw found a violation.
+The loop stops at the tenth seed in a row without a new window, and the top's seeds follow it.
+Both were still running when this record was written, so five lane windows and the 94 top windows that the release 1.0 draws left are not checked by any draw of the release 1.1 GDS.

@@ -23,10 +23,10 @@ Both levels pass the `signoff` command in full with the release bars, `SIGNOFF P
 | target | specification | release 1.0 (`26c9fcb`) | release 1.1 (`ea08644`) | release 1.2, three lanes (open) | source |
 |---|---|---|---|---|---|
 | hold cells | at most 4.0% of cell area over the block (release 1.1), under 8% (specification) | 7.6% (8,114 buffers) | 3.1% (3,978 cells, 233.5 um2) | open | `make power-report`, `make check-final-top` |
-| standard-cell leakage at SS, 100 C | at least 25% below release 1.0 | 1,358.1 uW | 361.5 uW, 73.4% lower | lane 177.2 uW after swaps (lane3l-1); block open | `make power-report`, kit's Liberty |
-| total power at TT, workload | reported | 55.48 mW (46.95 mW in the memories) | 54.99 mW | lane 27.41 mW (lane3l-1); block open | sign-off |
-| cell area | reported | 7,791.4 um2 (top and two lanes) | 7,435.2 um2 | lane 3,620.7 um2 (lane3l-1) | `make power-report` |
-| core_clk, lane | 850 MHz (1176 ps) at SS; func setup at least +15 ps | setup +20.6 ps, hold +10.6 ps | setup +18.2 ps, hold +11.3 ps | setup +5.1 ps, hold +8.5 ps (lane3l-1, missed) | sign-off |
+| standard-cell leakage at SS, 100 C | at least 25% below release 1.0 | 1,358.1 uW | 361.5 uW, 73.4% lower | lane 178.9 uW after swaps (lane3l-2); block open | `make power-report`, kit's Liberty |
+| total power at TT, workload | reported | 55.48 mW (46.95 mW in the memories) | 54.99 mW | lane 27.39 mW (lane3l-2); block open | sign-off |
+| cell area | reported | 7,791.4 um2 (top and two lanes) | 7,435.2 um2 | lane 3,612.9 um2 (lane3l-2) | `make power-report` |
+| core_clk, lane | 850 MHz (1176 ps) at SS; func setup at least +15 ps | setup +20.6 ps, hold +10.6 ps | setup +18.2 ps, hold +11.3 ps | setup +3.1 ps (missed), hold +9.0 ps (lane3l-2) | sign-off |
 | core_clk, top | 850 MHz | setup +147.9 ps (func, SS), hold +4.6 ps (capture, FF) | setup +127.2 ps (func, SS), hold +14.3 ps (FF) | open: top not routed (top3l-1) | sign-off |
 | AHB-Lite ports | 1,250 ps in and out, `hresetn` included | `hresetn` +911.6 ps, `hreadyout` +984.3 ps (func, SS) | met in every mode (sign-off port budgets) | open | sign-off |
 | flat timing | setup at least +15 ps (func, SS), hold at least +5 ps at FF, every mode | setup +19.9 ps, hold +8.3 ps | setup +17.4 ps, hold +9.6 ps | open | `make flat-timing` |
@@ -34,16 +34,16 @@ Both levels pass the `signoff` command in full with the release bars, `SIGNOFF P
 | core_clk skew | at most 80 ps at every corner | 58.2 ps (SS), 59.7 ps (TT), 62.4 ps (FF) | 41.0 ps (SS), 38.9 ps (TT), 45.6 ps (FF) | open | same |
 | shift clock skew | at most 80 ps each | at most 50.9 ps | at most 41.0 ps | open | same |
 | trunks | at most 120 ps to each lane pin at SS (plan) | 91.4 to 116.7 ps | 98.1 to 116.1 ps | plan 145 ps: far pin 133.3 ps at SS on placement (top3l-trunks-2) | same |
-| lane tree | at most 210 ps at SS (plan) | 195.1 to 204.8 ps; skew 30.9 ps over the lane's registers | 196.2 to 206.4 ps; skew 31.4 ps over the lane's registers | plan 185 ps: 141.8 to 192.8 ps (lane3l-1, lane alone) | same, and `make lane-clocks` |
+| lane tree | at most 210 ps at SS (plan) | 195.1 to 204.8 ps; skew 30.9 ps over the lane's registers | 196.2 to 206.4 ps; skew 31.4 ps over the lane's registers | plan 185 ps: 140.0 to 177.7 ps, skew 37.7 ps (lane3l-2, lane alone) | same, and `make lane-clocks` |
 | shift through lockup latches | setup met in shift | 0.0 ps at the latches | borrow, window left and launched slack listed per latch | open | `make worst-paths` |
-| throughput | at least 980 bins per 1000 cycles a lane | 999.3 (1.70 Gbins/s, 220.6 Mnodes/s at 7.701 bins per node) | same | 999.3 a lane, 2,995.3 for the block (2.55 Gbins/s), lane3l-1 bench | bench run workload |
+| throughput | at least 980 bins per 1000 cycles a lane | 999.3 (1.70 Gbins/s, 220.6 Mnodes/s at 7.701 bins per node) | same | 999.3 a lane, 2,995.3 for the block (2.55 Gbins/s), lane3l-2 bench | bench run workload |
 | die area | 19,100 to 19,120 um2 | 19,109.7 um2 | 19,109.7 um2 | 27,900 to 29,250 um2, 1.38 to 1.42: 28,329.5 um2, 1.394 (derived) | sign-off goal |
-| cells | about 51,000 | 48,469 at synthesis, 57,218 routed | 48,469 at synthesis, 53,117 routed | 23,744 a lane at synthesis, 25,749 placed (lane3l-1) | ORFS synthesis, `make power-report` |
+| cells | about 51,000 | 48,469 at synthesis, 57,218 routed | 48,469 at synthesis, 53,117 routed | 23,744 a lane at synthesis, 25,617 routed (lane3l-2) | ORFS synthesis, `make power-report` |
 | SLVT share | at most 32% of cells | 18.8% | 3.1% | open | `make check-final-top` |
 | scan | 24 chains within 5% | 24 chains of 360 or 361 flops, shift simulation passes | same | lane: 8 chains of 528 or 529; top open | `make scan-shift` |
-| IR drop, sign-off | top 2.0%, lane 0.4% at the workload | top 0.84%, lane 0.28% | top 0.83%, lane 0.28% | lane 0.235% (lane3l-1); top open | sign-off |
-| IR drop, 1.25 times | 3% per rail, functional and shift | worst 0.964% | worst shift group 0.848% (VSS) | open; release 1.1 lane VDD share in shift 0.528% over 0.5% (known miss) | `make ir-lane ir-top` |
-| DRC, LVS | no class of error beyond a stock block's | pass; 110 of the top's 204 and 75 of the lane's 88 windows drawn | pass; further draws not run on the release 1.1 GDS | lane pass (lane3l-1); top open | sign-off, `make drc-coverage` |
+| IR drop, sign-off | top 2.0%, lane 0.4% at the workload | top 0.84%, lane 0.28% | top 0.83%, lane 0.28% | lane 0.235% (lane3l-2); top open | sign-off |
+| IR drop, 1.25 times | 3% per rail, functional and shift | worst 0.964% | worst shift group 0.848% (VSS) | lane 0.254% VDD, 0.312% VSS in shift, inside its 0.5% share (lane3l-2); top open | `make ir-lane ir-top` |
+| DRC, LVS | no class of error beyond a stock block's | pass; 110 of the top's 204 and 75 of the lane's 88 windows drawn | pass; further draws not run on the release 1.1 GDS | lane pass (lane3l-2); top open | sign-off, `make drc-coverage` |
 
 Release 1.0's figures are from runs lane-close-2 and top-close-5, and release 1.1's from run release-1.1, which a clean checkout of `ea08644` reproduced exactly (run release-1.1-check).
 The release 1.2 column holds the first runs of the three-lane derivative (run record derivative, commits `7875ffa` to `f5722f6`); release 1.2 is not made, and every entry marked open is still to be measured or met.
@@ -59,7 +59,7 @@ Weak points: flat setup at SS is +17.4 ps, inside lane 1 on paths from its input
 Some lane pins lead to about 10 fF of wire inside the lane that the lane's Liberty view does not show.
 The memories' leakage and power rest on their typical-only view and are estimates.
 The block's Liberty views give `core_clk` insertion below the flat clock report, as the integration notes explain.
-DRC coverage by further seeds (`make drc-coverage`) on the release 1.1 GDS of run release-1.1-check had reached 81 of the lane's 88 windows after seed 13, with no violation, and the top's draws had not started when this README was written, so 94 top windows stay unchecked by any draw.
+DRC coverage by further seeds (`make drc-coverage`) on the release 1.1 GDS of run release-1.1-check had reached 83 of the lane's 88 windows after seed 21, with no violation and no new window since seed 15, and the top's draws had not started when this README was written, so 5 lane and 94 top windows stay unchecked by any draw.
 
 ## Three-lane derivative (release 1.2, open)
 
@@ -74,9 +74,11 @@ State of the derivative, from the run record derivative:
 
 - The outline was derived from the placed levels at 53% and 1.4:1 and is in the specification.
 - Trunks: on the placed top the far lane's pin is at 133.3 ps at SS against the plan's 145 ps, and the lane pins lie within 12 ps of each other at SS, TT and FF.
-- The lane was routed and signed off once (run lane3l-1) with `SIGNOFF FAIL` on two tied-off scan port lists, two unbuffered scan inputs and the missing record; func setup at SS was +5.1 ps against the +15 ps margin, and its tree 141.8 to 192.8 ps against 185 ps, because the tree builder's delay buffers put the ungated registers late. Fixes for all of these are in the flow, and run lane3l-2 rebuilds the lane with them.
+- The lane was routed and signed off twice. Run lane3l-1 failed on two tied-off scan port lists, two unbuffered scan inputs and the missing record, and its tree spanned 141.8 to 192.8 ps against 185 ps. Run lane3l-2, with those fixed, fails only the record (no derivative figures are recorded before the release), and its tree spans 140.0 to 177.7 ps; but func setup at SS is +3.1 ps against the +15 ps margin, on the configuration-register paths into the angular unit, and that closure is open.
 - The top stopped at global routing with congestion over the west end of lane 0 (run top3l-1); its cause is open.
-- Release 1.2 has not been made, and CI runs the function checks of both tops.
+- The lane holds its 0.5% IR share at 1.25 times both workloads (0.312% at most, in shift), where release 1.1's lane did not.
+- The derivative's bench passes at both levels with 100% line and branch coverage; the top's mutants are 29 of 30 and 17 of 20 caught, and one survivor (lane 2's output FIFO reserve one entry short) is a real gap with no test yet. Its bench check took 47 s with the machine loaded, over the 40 s its description allows, almost all of it the compile of the three-lane model.
+- Release 1.2 has not been made. CI runs the function checks of the tops and lanes of both configurations, and `.ci/run` from a fresh clone with an empty HOME passed on commit `6c3922a` in 637 s.
 
 ## Release 1.1
 
