@@ -258,4 +258,4 @@ Bench runs are named by their ``+test`` argument.
      - Release 1.1 had not been built from a clean checkout of its record commit, and DRC draws had left 8 lane and 94 top windows of its GDS unchecked.
      - minor
      - A clean checkout of ``ea08644`` was built through ``make release``, and ``make drc-coverage`` runs further seeds on its GDS.
-     - run release-1.1-check: all figures equal to release 1.1's; DRC coverage of the lane at 83 of 88 windows after seed 21, the top not yet started
+     - run release-1.1-check: all figures equal to release 1.1's; DRC coverage of the lane stopped at 83 of 88 windows after seed 25 (five never drawn, listed there); the top's draws are not finished

@@ -104,9 +104,34 @@ The windows covered count sign-off's own draw of the release run too.
      - 76, 76, 76, 78, 80
    * - 10 to 15
      - 80, 81, 81, 81, 82, 83
-   * - 16 to 21
+   * - 16 to 25
      - 83 (no new window)
 
 No draw found a violation.
-The loop stops at the tenth seed in a row without a new window, and the top's seeds follow it.
-Both were still running when this record was written, so five lane windows and the 94 top windows that the release 1.0 draws left are not checked by any draw of the release 1.1 GDS.
+The loop stopped after seed 25, the tenth in a row without a new window, after 8,732 s of draws.
+These five lane windows were never drawn (column, row, and their corners in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - from
+     - to
+   * - (4, 0)
+     - 39.273, 0.000
+     - 49.091, 8.978
+   * - (7, 0)
+     - 68.727, 0.000
+     - 78.545, 8.978
+   * - (7, 1)
+     - 68.727, 8.978
+     - 78.545, 17.955
+   * - (6, 2)
+     - 58.909, 17.955
+     - 68.727, 26.933
+   * - (7, 3)
+     - 68.727, 26.933
+     - 78.545, 35.910
+
+All five lie over the planar buffers, which stand from 38.6 to 79.7 um along the lane's south edge and reach 42 um up.
+The top's seeds followed and were still running when this record was written, so the 94 top windows that the release 1.0 draws left are not checked by any draw of the release 1.1 GDS.

@@ -59,7 +59,7 @@ Weak points: flat setup at SS is +17.4 ps, inside lane 1 on paths from its input
 Some lane pins lead to about 10 fF of wire inside the lane that the lane's Liberty view does not show.
 The memories' leakage and power rest on their typical-only view and are estimates.
 The block's Liberty views give `core_clk` insertion below the flat clock report, as the integration notes explain.
-DRC coverage by further seeds (`make drc-coverage`) on the release 1.1 GDS of run release-1.1-check had reached 83 of the lane's 88 windows after seed 21, with no violation and no new window since seed 15, and the top's draws had not started when this README was written, so 5 lane and 94 top windows stay unchecked by any draw.
+DRC coverage by further seeds (`make drc-coverage`) on the release 1.1 GDS of run release-1.1-check covered 83 of the lane's 88 windows with no violation and stopped after seed 25, ten seeds in a row without a new window; the five never drawn are listed in run record release-1.1-check. The top's draws had not finished when this README was written, so 94 top windows stay unchecked by any draw.
 
 ## Three-lane derivative (release 1.2, open)
 
