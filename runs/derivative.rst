@@ -162,7 +162,9 @@ Run top3l-1 built the top with the views of lane3l-1 and the trunks of top3l-tru
 
 The overflow sits over the west end of lane 0 and the channel below lane 1 (x 0 to 30 um, y 50 to 90 um), in cells whose capacity is zero.
 The nets there are those that cross lane 0 from the shared strip to lanes 1 and 2: register buses (``cfg_wdata``, ``sts_rdata``) and the chain ends of lanes 1 and 2 on their way to the lockup latches in the shared strip (``scan_lockup_22`` takes lane 2's chain 6 at y = 6.3 um from y = 138 um).
-The top is not routed, and the cause is open.
+The placed top shows cells of the bridge in the west column beside lane 0 and in the channel below lane 1, where those buses run.
+Trial top3l-fence put the bus slave and the bridge (924 cells) into a region over the shared strip, and detailed placement then failed on 278 other cells of the strip (port buffers, repair buffers, lockup latches, reset synchronizers), which the placer keeps out of any region whether it is inclusive or exclusive.
+The fence was taken out again, the top is not routed, and the cause is open.
 
 IR drop of the lane
 ===================
