@@ -144,6 +144,10 @@ Only the record fails, because no figures of the derivative are recorded yet; th
      - 27.39 mW
      - reported
 
+.. image:: lane3l_2.png
+
+The picture is the routed lane of lane3l-2, drawn by ``scripts/layout_picture.py`` with its cells shaded by unit.
+
 The tree now meets the plan's 185 ps and 40 ps inside the lane, but setup did not gain: the worst paths still run from the lane's configuration registers (``u_lane_regs/request_addr[7]``) to the angular unit's ``pair_odd`` and ``pair_even`` registers, through the decode of the laser-table write, at +3.1 ps.
 The leakage swaps found 29 endpoints under their 25 ps floor before they started, so the miss is set before routing ends.
 The +15 ps margin of the lane is not met, and that closure is open.
