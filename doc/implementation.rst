@@ -663,3 +663,9 @@ After the tree, the delay buffers that the tree builder puts ahead of the ungate
 The lane's M5 straps stand at half the two-lane pitch (1.35 um), because the whole lane shifts in one group.
 In shift both clock pins of lane K take ``scan_clk_K``, and the lane is stitched as 8 chains of all its flops, each entering through a buffer at its ``scan_in`` pin.
 Every port buffer of the lane is placed at its pin and held there, so that the lane's timing view has no wire behind a pin.
+The lane's repair after the tree and after global routing aims at 25 ps of setup slack instead of 0, because global routing took 33 ps from the paths between the configuration registers and the angular pair registers (run lane3l-2), and the lane's target is +15 ps.
+
+The top routes over the lanes on M7, which the lane's abstract leaves free.
+OpenROAD's global router takes a hardened block as an obstruction on every routing layer up to the top one, so it counted 94,576 M7 resources on the derivative's top against 599,739 without the lanes, and sent the buses and chain ends of lanes 1 and 2 round lane 0 through the 3 um west column, where they overflowed (run top3l-1).
+During the router's own calls the lane's master is therefore typed as a pad, whose obstructions the router takes shape by shape and whose pins keep the access that a block's pins get.
+The detailed router and every later step read the lane as a block.

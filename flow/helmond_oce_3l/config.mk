@@ -28,6 +28,11 @@ export CLOCK_WIRE_LAYER = M6
 export LONG_TRUNK_MASTER = BUFx16f_ASAP7_75t_SL
 export TRUNK_SIDE_LOADS_EARLY = 1
 
+# routing
+# The global router may route over the lanes on M7, which their abstract leaves free
+# (flow/scripts/top_pre_global_route.tcl).
+export ROUTE_OVER_LANES = 1
+
 # finish
 # paths across these ports and pins keep their thresholds
 export LEAKAGE_BOUNDARY = node_* code_* *g_lane*/node_* *g_lane*/code_* *g_lane*/cfg_* *g_lane*/sts_*

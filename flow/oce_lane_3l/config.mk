@@ -31,3 +31,8 @@ export PORT_BUFFERS_AT_PINS = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CLOCK_GATE_VT = SL
 export TRIM_DELAY_BUFFERS = 1
+# Repair after the tree and after global routing aims at 25 ps of setup slack, not 0, since the
+# lane's target is +15 ps at sign-off. In run lane3l-2 the repair after the tree left +34.7 ps on
+# placement estimates, global routing took 33 ps of it, and the repair there did nothing at
+# +1.6 ps, which sign-off read as +3.1 ps.
+export SETUP_SLACK_MARGIN = 25
