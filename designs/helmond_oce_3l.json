@@ -89,7 +89,8 @@
       "+test=reload",
       "+test=ahb_errors",
       "+test=direct_shallow",
-      "+test=capture"
+      "+test=capture",
+      "+test=reserve"
     ],
     "defines": {
       "OCE_LANES": "3",

@@ -91,12 +91,21 @@ HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
 SPECIAL = ("FILLER", "DECAP", "TAPCELL")
 
 
-def read_config(path):
-    settings = {}
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
+    folder = os.path.dirname(os.path.abspath(path))
     for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+        include = re.match(r"\s*include\s+(.*?)\s*$", line)
+        if include:
+            # a derivative's configuration includes the one it derives from
+            target = include.group(1).replace("$(dir $(lastword $(MAKEFILE_LIST)))", folder + "/")
+            if "$" in target or not os.path.isfile(target):
+                sys.exit(f"ERROR cannot follow '{line.strip()}' in {path}")
+            read_config(target, settings)
+            continue
+        match = re.match(r"\s*export\s+(\w+)\s*(\?|:)?=\s*(.*?)\s*$", line)
+        if match and not (match.group(2) == "?" and match.group(1) in settings):
+            settings[match.group(1)] = match.group(3)
     return settings
 
 

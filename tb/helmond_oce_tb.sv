@@ -66,6 +66,7 @@ module helmond_oce_tb;
   localparam int SINK_BURSTY = 2;
   localparam int SINK_SPARSE = 3;
   localparam int SINK_SLOW = 4;
+  localparam int SINK_STALL = 5;
 
   // clocks and resets
   logic core_clk = 1'b0;
@@ -369,6 +370,8 @@ module helmond_oce_tb;
   int sink_mode [LANES];
   bit sink_hold [LANES];
   int unsigned sink_random [LANES];
+  int sink_stall_word [LANES];
+  int sink_stall_left [LANES];
   longint enable_cycle [LANES];
   longint accept_cycle [LANES][NODE_MAX];
   realtime accept_time [LANES][NODE_MAX];
@@ -388,6 +391,8 @@ module helmond_oce_tb;
       sink_mode[k] = SINK_ALWAYS;
       sink_hold[k] = 0;
       sink_random[k] = 32'h8765_4321 + k;
+      sink_stall_word[k] = 0;
+      sink_stall_left[k] = 0;
       enable_cycle[k] = 0;
       node_count[k] = 0;
       word_count[k] = 0;
@@ -529,6 +534,13 @@ module helmond_oce_tb;
           end
           stretch--;
           next_ready = stretch_ready;
+        end
+        SINK_STALL: begin
+          next_ready = 1'b1;
+          if (sink_next[k] > sink_stall_word[k] && sink_stall_left[k] > 0) begin
+            sink_stall_left[k]--;
+            next_ready = 1'b0;
+          end
         end
         default: next_ready = 1'b1;
       endcase
@@ -1424,6 +1436,34 @@ module helmond_oce_tb;
     join
   endtask
 
+  // code_ready falls after each word in turn, and the packer then stops on the last byte two words
+  // on. One of these passes leaves the FIFO at its almost-full limit while the last node is coded.
+  task automatic reserve_passes(int lane);
+    for (int word = 0; word < word_count[lane] - 1; word++) begin
+      sink_stall_word[lane] = word;
+      sink_stall_left[lane] = slice_bins[lane][0] + 64;
+      if (word == 0)
+        start_lane(lane, SOURCE_ALWAYS, SINK_STALL);
+      else
+        code_again(lane, SOURCE_ALWAYS, SINK_STALL);
+      disable_in_flight(lane);
+      finish_lane(lane);
+    end
+  endtask
+
+  task automatic run_reserve();
+    for (int k = 0; k < LANES; k++)
+      load_case(k, "reserve", 0);
+    for (int k = 0; k < LANES; k++)
+      program_lane(k, 0);
+    fork
+      reserve_passes(0);
+      reserve_passes(1);
+      if (LANES > 2)
+        reserve_passes(LAST_LANE);
+    join
+  endtask
+
   task automatic run_back_to_back();
     longint gap;
     longint gap_max;
@@ -1977,6 +2017,7 @@ module helmond_oce_tb;
       "ahb_errors": run_ahb_errors();
       "direct_shallow": run_case("direct_shallow", SINK_ALWAYS, SINK_BURSTY);
       "capture": run_capture();
+      "reserve": run_reserve();
       default: fail($sformatf("unknown test %s", test));
     endcase
     repeat (20) @(posedge core_clk);

@@ -12,8 +12,8 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY))
 
 from model.oce_model import (  # noqa: E402
-    CONTEXT_DIRECT_FLAG, CONTEXT_DUPLICATE, COORD_BITS, HALF_PROBABILITY, LASERS, MAX_DEPTH,
-    LaneEncoder, Node, Params, child_half, coding_bound, encode_slices)
+    CONTEXT_DIRECT_FLAG, CONTEXT_DUPLICATE, COORD_BITS, FLUSH_SHIFTS, HALF_PROBABILITY, LASERS,
+    MAX_DEPTH, LaneEncoder, Node, Params, angular_context, child_half, coding_bound, encode_slices)
 
 SEED = 2718
 VOXEL = 0.01
@@ -416,6 +416,51 @@ def reload():
     return {0: lane}
 
 
+def output_items(params, nodes):
+    # bytes that each coded bin sends, one packer item per bin that sends any
+    encoder = LaneEncoder(params)
+    encoder.start_slice()
+    items = []
+    code = encoder.code
+
+    def traced(bit, context):
+        start = len(encoder.coder.output)
+        code(bit, context)
+        items.append((len(encoder.bins) - 1, start, len(encoder.coder.output)))
+
+    encoder.code = traced
+    for encoder.node, node in enumerate(nodes):
+        encoder.encode_node(node)
+    flush = []
+    for _ in range(FLUSH_SHIFTS):
+        start = len(encoder.coder.output)
+        encoder.coder.shift()
+        flush.append(len(encoder.coder.output) - start)
+    return [item for item in items if item[2] > item[1]], len(encoder.bins), flush
+
+
+def reserve():
+    # Two full nodes, then 0xAA nodes until every occupancy context gives the value it has not seen
+    # the smallest probability. The last node 0x4A codes its last three children against such
+    # contexts, so each of them sends an item, and so does each step of the flush. With code_ready
+    # held low from the delivery of a word, the packer stops on the last byte of the word after next.
+    # For one of these words that byte lies in the third item before the last node, and the FIFO then
+    # holds three items while the last node is coded.
+    params = SENSORS[2].params(dmin=15, pth=0xFF)
+    occupancies = [0xFF] * 2 + [0xAA] * 100 + [0x4A]
+    nodes = [Node(occupancy, params.x0 + 720 + 2 * k, params.y0, params.z0, MAX_DEPTH)
+             for k, occupancy in enumerate(occupancies)]
+    nodes[-1] = replace(nodes[-1], last=True)
+    assert len({angular_context(params, tuple(c + 1 for c in node.origin), 1) for node in nodes}) == 1
+
+    items, bins, flush = output_items(params, nodes)
+    assert [item[0] for item in items[-3:]] == [bins - 3, bins - 2, bins - 1]
+    assert flush[0] + flush[1] > 0 and flush[2] + flush[3] > 0 and flush[4] > 0
+    _, start, end = items[-6]
+    assert any(byte % 4 == 3 for byte in range(max(start, 11), end))
+    return {0: single(params, nodes)}
+
+
 CASES = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -429,7 +474,7 @@ CASES = {
 
 # three-lane bench: lane 2 gets slices of its own wherever lane 1 has them
 CASES_3L = dict(CASES, workload=balanced_workload,
-                back_to_back=partial(back_to_back, 3), small=partial(small, 3))
+                back_to_back=partial(back_to_back, 3), small=partial(small, 3), reserve=reserve)
 
 CONFIGURATIONS = {2: CASES, 3: CASES_3L}
 
