@@ -14,6 +14,9 @@ export TOP_SDC = $(OCE_ROOT)/constraints/helmond_oce_3l/flow.sdc
 export DIE_AREA = 0 0 142.56 198.72
 export CORE_AREA = 1.08 1.08 141.48 197.64
 
+# placement
+export POST_GLOBAL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/top_post_global_place.tcl
+
 # clock tree
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 -sink_clustering_max_diameter 25 \
                   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -clk_nets {u_block/shared_clock u_block/bus_clock}
@@ -27,6 +30,10 @@ export MIN_CLK_ROUTING_LAYER = M6
 export CLOCK_WIRE_LAYER = M6
 export LONG_TRUNK_MASTER = BUFx16f_ASAP7_75t_SL
 export TRUNK_SIDE_LOADS_EARLY = 1
+# Lane pins are matched after routing under the plan's 145 ps, less the 3 ps that the clock
+# report reads inside the lane. The two-lane limit of 115 ps stopped every swap here, and lane 1's
+# pins stayed 11.4 ps off their aim at FF, which flat timing read as -7.0 ps of hold between them.
+export LANE_PIN_LIMIT = 142
 
 # routing
 # The global router may route over the lanes on M7, which their abstract leaves free

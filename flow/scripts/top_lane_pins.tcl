@@ -8,9 +8,10 @@ source [file join [file dirname [info script]] clock_procs.tcl]
 # aimed at FF, where hold binds, with the array_clk pin 3 ps ahead: the lane's thinnest paths
 # between its pins run from core_clk registers to the packer's array_clk registers (+13.9 ps
 # alone), and they missed by 1.3 ps in flat timing with lane 1's pins matched at SS (run
-# top-close-4), while the paths the other way kept 15 ps. No pin may pass 115 ps at SS, which
-# the clock report reads some 3 ps later, inside the lane.
+# top-close-4), while the paths the other way kept 15 ps. No pin may pass LANE_PIN_LIMIT at SS
+# (115 ps by default), which the clock report reads some 3 ps later, inside the lane.
 set ::array_lead 3.0
+set ::pin_limit [expr {[info exists ::env(LANE_PIN_LIMIT)] ? $::env(LANE_PIN_LIMIT) : 115.0}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_lane_pins.odb 6_1_fill.sdc
 
@@ -69,7 +70,7 @@ foreach lane [$block getInsts] {
         if {$option eq $held} continue
         $buffer swapMaster [$db findMaster $option]
         lassign [pin_gap $pins] trial latest
-        if {$latest <= 115.0 && $trial < $gap - 0.3 && ($best eq "" || $trial < [lindex $best 2])} {
+        if {$latest <= $::pin_limit && $trial < $gap - 0.3 && ($best eq "" || $trial < [lindex $best 2])} {
           set best [list $buffer $option $trial]
         }
       }
