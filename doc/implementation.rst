@@ -669,3 +669,7 @@ The top routes over the lanes on M7, which the lane's abstract leaves free.
 OpenROAD's global router takes a hardened block as an obstruction on every routing layer up to the top one, so it counted 94,576 M7 resources on the derivative's top against 599,739 without the lanes, and sent the buses and chain ends of lanes 1 and 2 round lane 0 through the 3 um west column, where they overflowed (run top3l-1).
 During the router's own calls the lane's master is therefore typed as a pad, whose obstructions the router takes shape by shape and whose pins keep the access that a block's pins get.
 The detailed router and every later step read the lane as a block.
+
+After global placement the cells of the bus slave, the bridge and the shared reset synchronizer are moved into the shared strip at the same x, because the buses of lanes 1 and 2 pull them into the west column and the channel below lane 1, and the shared clock's tree then follows them there.
+The lane pins are matched after routing as in the two-lane block, with ``array_clk`` aimed 3 ps ahead of ``core_clk`` at FF, but under 142 ps at SS, the plan's 145 ps less the 3 ps that the clock report reads inside the lane.
+Flat timing reads hold inside a lane up to 7 ps worse than the lane alone, on the paths from ``core_clk`` registers to the packer's ``array_clk`` registers, so the derivative's lane repairs hold to 20.2 ps instead of 14.2 ps.

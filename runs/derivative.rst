@@ -152,6 +152,19 @@ The tree now meets the plan's 185 ps and 40 ps inside the lane, but setup did no
 The leakage swaps found 29 endpoints under their 25 ps floor before they started, so the miss is set before routing ends.
 The +15 ps margin of the lane is not met, and that closure is open.
 
+
+Run lane3l-3 took the placement of lane3l-2 and repaired setup to 25 ps instead of 0 after the tree and after global routing (``SETUP_SLACK_MARGIN``).
+Global routing took 33 ps from the configuration-register paths in lane3l-2, and its repair then had nothing to do at +1.6 ps.
+With the margin the repair after global routing resized 99 cells and added 10 buffers, and sign-off reads:
+
+.. code-block:: text
+
+   setup_slack_ns=0.025206 hold_slack_ns=0.008448 power_mw=27.385 cell_area_um2=3613.4
+   SIGNOFF FAIL oce_lane_3l (not signed off): 27 passed; failed: record
+
+Again only the record fails.
+The tree is unchanged (``LANE CLOCKS 4234 registers, 140.0 to 177.5 ps at SS, skew 37.5 ps``), and ``make ir-lane-3l`` gives 0.251% (VDD) and 0.316% (VSS) in shift against the 0.5% share.
+
 Top
 ===
 
@@ -168,7 +181,63 @@ The overflow sits over the west end of lane 0 and the channel below lane 1 (x 0 
 The nets there are those that cross lane 0 from the shared strip to lanes 1 and 2: register buses (``cfg_wdata``, ``sts_rdata``) and the chain ends of lanes 1 and 2 on their way to the lockup latches in the shared strip (``scan_lockup_22`` takes lane 2's chain 6 at y = 6.3 um from y = 138 um).
 The placed top shows cells of the bridge in the west column beside lane 0 and in the channel below lane 1, where those buses run.
 Trial top3l-fence put the bus slave and the bridge (924 cells) into a region over the shared strip, and detailed placement then failed on 278 other cells of the strip (port buffers, repair buffers, lockup latches, reset synchronizers), which the placer keeps out of any region whether it is inclusive or exclusive.
-The fence was taken out again, the top is not routed, and the cause is open.
+The fence was taken out again.
+
+
+The cause is the global router's model of a hardened block, not the floorplan.
+The router takes a block as an obstruction on every routing layer up to the top one, although the lane's abstract obstructs only M1 to M6 and leaves M7 to the top.
+On the placed top it counted 94,576 M7 resources with the lanes and 599,739 without them, and the guides of every net from lane 1 or 2 ran through the 3 um west column.
+Typed as a pad, the lane's obstructions are taken shape by shape and its pins keep a block's access, and the same top then routed globally with no overflow:
+
+.. code-block:: text
+
+   M7 resources   94,576 (lane as a block)   599,739 (lane as a pad)
+   total overflow  1,285                      0
+   wire length    56,683 um                  41,179 um
+
+The derivative's top now types the lane as a pad during the global router's own calls only (``ROUTE_OVER_LANES``), and the detailed router reads the abstract as it is.
+Runs top3l-over and top3l-over2 (the latter with the views of lane3l-3) continued from the tree of top3l-1 and routed with no violation.
+
+Sign-off of top3l-over2, with lane3l-3 below it, failed on four checks:
+
+.. code-block:: text
+
+   fail slew/func/TT: 122.47 ps (at most 60), u_block/u_bridge/u_core_up_echo_sync/meta$_DFF_P_/CLK; 64 of 219 pins over
+   fail rules/Short/M6: 1 in .../routing/violations.txt: clknet_2_0_0_u_block/shared_clock and inst:u_block/g_lane[0].u_lane
+   fail oce_lane: build_3l/signoff/lane/report.json says FAIL
+   SIGNOFF FAIL helmond_oce_3l (not signed off): 26 passed; failed: routing, clocks, levels, record
+
+The lane's own run had failed only on the record, as above.
+The slew and the short both came from the shared clock's tree.
+Global placement had put 79 cells of the bus slave and the bridge, and the shared reset synchronizer, in the west column and the channel below lane 1, pulled by the buses of lanes 1 and 2.
+The tree then spanned the die, the legalizer moved its branch points from over the lanes into the west column, and a leaf buffer stood 55 um from its 17 sinks in the strip.
+Those cells are now moved into the strip at the same x after global placement, before the chains are stitched, and on the placed trial top3l-over4 every buffer of the shared clock's tree lies in the strip (y 8.6 to 10.8 um).
+
+Flat timing of top3l-over2 failed on hold at FF (-7.0 ps, 28 endpoints), on paths inside lane 1 from ``core_clk`` registers to the packer's ``array_clk`` registers.
+Lane 1's ``array_clk`` pin came 8.4 ps after its ``core_clk`` pin at FF, against the aim of 3 ps ahead, because the matching of lane pins after routing kept every pin under the two-lane block's 115 ps and so made no swap.
+With the derivative's limit of 142 ps (top3l-over3) three swaps left lane 1's pins 2.4 ps apart at FF, and flat timing passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing, worst (ps)
+     - top3l-over2
+     - top3l-over3
+   * - func setup at SS
+     - +25.2
+     - +25.2
+   * - func hold at FF
+     - -7.0
+     - +1.4
+   * - shift hold at FF
+     - -7.0
+     - +1.5
+   * - capture hold at FF
+     - -7.1
+     - +1.3
+
+The hold at FF still lies under the +5 ps margin, on the same paths, now in lane 2, at +1.4 ps against +8.4 ps for the lane alone.
+The derivative's lane therefore repairs hold to 20.2 ps instead of 14.2 ps, which the release run builds.
 
 IR drop of the lane
 ===================
@@ -192,6 +261,11 @@ Bench
 The derivative's bench runs every case with lane 2 coding too, and the workload run starts the three lanes within 39 cycles of each other on slices of 5,149, 5,231 and 4,967 nodes and 40,007, 40,004 and 40,000 bins.
 It gives 999.3 bins per 1000 cycles for the slowest lane and 2,995.3 for the block (120,011 bins over 40,066 cycles), which is 2.546 Gbins/s and 325.6 Mnodes/s at 850 MHz at 7.82 bins per node.
 Coverage is 100% of lines and branches at both levels, and the mutants caught are 27 of 30 and 19 of 20 in the lane and 29 of 30 and 17 of 20 at the top.
-Of the top's survivors, one (lane 2's output FIFO reserve one entry short) is a real gap that no case reaches, and it has no test yet.
+Of the top's survivors, one (lane 2's output FIFO reserve one entry short, mutant 29) was a real gap that no case reached.
+No older run reaches it on any lane: the FIFO never held more than 5 items in them, or 7 with the mutant.
+The reserve run (``+test=reserve``, case ``tests/cases_3l/reserve``) stalls each lane's output after every word in turn, so that one pass holds 3 items in the FIFO when the last node is coded, and that node's last three bins and the flush add 6 more.
+With the mutant the ninth item overruns the 8 entries, and the run fails (``case reserve lane 2 word 2: got last 1 bytes 3 data 00c7ff22, expected last 0 bytes 3 data 7bc7ff22``).
+The top's mutants are now 30 of 30 and 17 of 20 caught, and the two-lane bench, whose cases are unchanged, gives every figure as before.
+The same mutant on lanes 0 and 1 of the two-lane top is still caught by no run there, because its case files stay as released; this is listed as a weakness of release 1.1.
 With the machine loaded, sign-off's bench check of the three-lane top took 47 s, over the 40 s that its description allows for all runs together; the runs take about 4 s, and the rest is the compile of the three-lane model.
 

@@ -469,4 +469,57 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - 
      - 
 
+   * - :doc:`lane3l-3 <derivative>`
+     - ``oce_lane_3l``
+     - c380082
+     - 133.38 x 58.86
+     - routed, GDS, sign-off
+     - +25.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 
+     - 
+     - 
+   * - :doc:`top3l-over2 <derivative>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - routed, GDS, sign-off (clock slew, one short)
+     - 0.0
+     - 0
+     - +13.0
+     - 0
+     - 1
+     - 
+     - 
+     - 
+   * - :doc:`top3l-over3 <derivative>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - lane pins matched, flat timing
+     - +25.2 (flat)
+     - 0
+     - +1.3 (flat)
+     - 0
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`top3l-over4 <derivative>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - tree (trial)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Hold of the placed runs is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.

@@ -40,3 +40,23 @@ oce_lane,setup_slack_ns,0.018151
 oce_lane,synth_cells,23744
 oce_lane,timed_endpoints,30936
 oce_lane,wire_length_um,105534
+oce_lane_3l,bench_bins_per_node,7.82
+oce_lane_3l,bench_block_bins_per_kcycle,2995.3
+oce_lane_3l,bench_cycles,44534
+oce_lane_3l,bench_flush_cycles,127
+oce_lane_3l,bench_lane_bins_per_kcycle,999.3
+oce_lane_3l,bench_slice_gap_cycles,259
+oce_lane_3l,bench_sweep_cycles,265
+oce_lane_3l,bench_workload_end_ns,51839.8
+oce_lane_3l,bench_workload_start_ns,4936.26
+oce_lane_3l,cell_area_um2,3687.91
+oce_lane_3l,core_area_um2,7778.72
+oce_lane_3l,die_area_um2,7850.75
+oce_lane_3l,excepted_endpoints,0
+oce_lane_3l,exceptions,2
+oce_lane_3l,hold_slack_ns,0.014262
+oce_lane_3l,period_ns,1.1765
+oce_lane_3l,power_mw,27.3893
+oce_lane_3l,setup_slack_ns,0.023354
+oce_lane_3l,synth_cells,23744
+oce_lane_3l,wire_length_um,105284
