@@ -20,6 +20,29 @@ helmond_oce,setup_slack_ns,0
 helmond_oce,synth_cells,970
 helmond_oce,timed_endpoints,2457
 helmond_oce,wire_length_um,24238.4
+helmond_oce_3l,bench_bins_per_node,7.82
+helmond_oce_3l,bench_block_bins_per_kcycle,2995.3
+helmond_oce_3l,bench_cycles,44534
+helmond_oce_3l,bench_flush_cycles,127
+helmond_oce_3l,bench_lane_bins_per_kcycle,999.3
+helmond_oce_3l,bench_slice_gap_cycles,259
+helmond_oce_3l,bench_sweep_cycles,265
+helmond_oce_3l,bench_workload_end_ns,51839.8
+helmond_oce_3l,bench_workload_start_ns,4936.26
+helmond_oce_3l,cell_area_um2,220.377
+helmond_oce_3l,core_area_um2,27597
+helmond_oce_3l,die_area_um2,28329.5
+helmond_oce_3l,die_aspect,1.39394
+helmond_oce_3l,excepted_endpoints,406
+helmond_oce_3l,exceptions,12
+helmond_oce_3l,hold_slack_ns,0.015287
+helmond_oce_3l,max_delays_ns,1.1765
+helmond_oce_3l,period_ns,1.1765
+helmond_oce_3l,power_mw,82.7201
+helmond_oce_3l,setup_slack_ns,0
+helmond_oce_3l,synth_cells,1001
+helmond_oce_3l,timed_endpoints,2896
+helmond_oce_3l,wire_length_um,35558.8
 oce_lane,bench_bins_per_node,7.701
 oce_lane,bench_cycles,49738
 oce_lane,bench_flush_cycles,145
@@ -59,4 +82,5 @@ oce_lane_3l,period_ns,1.1765
 oce_lane_3l,power_mw,27.3893
 oce_lane_3l,setup_slack_ns,0.023354
 oce_lane_3l,synth_cells,23744
+oce_lane_3l,timed_endpoints,30928
 oce_lane_3l,wire_length_um,105284
