@@ -30,10 +30,18 @@ export MIN_CLK_ROUTING_LAYER = M6
 export CLOCK_WIRE_LAYER = M6
 export LONG_TRUNK_MASTER = BUFx16f_ASAP7_75t_SL
 export TRUNK_SIDE_LOADS_EARLY = 1
-# Lane pins are matched after routing under the plan's 145 ps, less the 3 ps that the clock
-# report reads inside the lane. The two-lane limit of 115 ps stopped every swap here, and lane 1's
-# pins stayed 11.4 ps off their aim at FF, which flat timing read as -7.0 ps of hold between them.
-export LANE_PIN_LIMIT = 142
+# Lane pins are matched after routing under the plan's 145 ps. The two-lane limit of 115 ps
+# stopped every swap here, and lane 1's pins stayed 11.4 ps off their aim at FF, which flat
+# timing read as -7.0 ps of hold between them (run top3l-over2). Under a flat limit of 142 ps
+# lane 0's array_clk pin already stood at 148.9 ps, so no swap was allowed, and its pins stayed
+# 9.2 ps off their aim: flat hold +1.1 ps at FF, and the clock report read 153.7 ps against 145
+# (run release-1.2-a). The matching therefore speeds up a pin past the limit first, and counts
+# with each pin what the clock report reads inside the lane beyond it, 4.2 to 4.5 ps behind
+# array_clk and 5.8 to 6.5 ps behind core_clk (the delay buffer hung on that pin 19 um inside),
+# measured in run release-1.2-a, under a limit 1 ps inside the plan's.
+export LANE_PIN_LIMIT = 144
+export LANE_PIN_INSIDE = core_clk 6.5 array_clk 4.5
+export LANE_PIN_OVER_LIMIT = 1
 
 # routing
 # The global router may route over the lanes on M7, which their abstract leaves free
