@@ -671,5 +671,8 @@ During the router's own calls the lane's master is therefore typed as a pad, who
 The detailed router and every later step read the lane as a block.
 
 After global placement the cells of the bus slave, the bridge and the shared reset synchronizer are moved into the shared strip at the same x, because the buses of lanes 1 and 2 pull them into the west column and the channel below lane 1, and the shared clock's tree then follows them there.
-The lane pins are matched after routing as in the two-lane block, with ``array_clk`` aimed 3 ps ahead of ``core_clk`` at FF, but under 142 ps at SS, the plan's 145 ps less the 3 ps that the clock report reads inside the lane.
+The lane pins are matched after routing as in the two-lane block, with ``array_clk`` aimed 3 ps ahead of ``core_clk`` at FF, under the plan's 145 ps at SS less 1 ps.
+Each pin counts what the clock report reads beyond it inside the lane, 4.5 ps behind ``array_clk`` and 6.5 ps behind ``core_clk``, whose net also leads to a delay buffer of the lane's tree 19 um inside.
+The tree stage balances the near lanes' trunks to the latest pin with delay stages on placement estimates, and routing takes 12 to 25 ps from the long trunks but nothing from the stages, so after routing the near lanes' pins come late.
+The matching therefore ranks each threshold swap by the lanes' miss at FF plus ten times the excess of the later pin over the limit, so that a late pin is sped up before the other is slowed (run record release-1.2).
 Flat timing reads hold inside a lane up to 7 ps worse than the lane alone, on the paths from ``core_clk`` registers to the packer's ``array_clk`` registers, so the derivative's lane repairs hold to 20.2 ps instead of 14.2 ps.

@@ -361,4 +361,5 @@ The derivative ``helmond_oce_3l`` is a block of its own, with a die of 142.56 x 
 Its ports are those of ``helmond_oce`` with three lanes (``node_data`` of 192 bits, ``code_data`` of 96 bits, three of each valid, ready, last and byte-count bit).
 It holds three instances of a lane cell named ``oce_lane``, like the two-lane block, but the derivative's cell is 133.38 x 58.86 um, with its own pins, grid and chains.
 Its LEF, GDS and Liberty views differ from the two-lane block's cell of the same name, so the two cells must never meet in one library, and the derivative's hand-off set is built apart, in ``build_3l/handoff``.
-No hand-off set of the derivative has been built yet.
+The release run builds that set (``make handoff-3l``) and reads each view back: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode, the scan chain definition and the IR results of both workloads.
+The lane's Liberty views read the paths across the lane's ports better than flat timing does, by up to 75 ps of setup at SS and 26 ps of hold at FF (``make port-paths-3l``), so the block's own timing at the lane boundary is to be taken from flat timing.

@@ -271,3 +271,38 @@ hold-report-fault:
 	sed '/^ *SIZE /d' $(BUILD)/$(LANE_LEVEL)/oce_lane.lef > $(hold_fault)/oce_lane.lef
 	! python3 scripts/hold_report.py $(hold_databases) --lef $(hold_fault)/oce_lane.lef 2> $(hold_fault)/size.log
 	grep -q ' of $(TOP_LEVEL) (.*u_lane) has no LEF size' $(hold_fault)/size.log
+
+# Paths across the lane ports, timed on the top alone with the lane's Liberty view and flat with
+# both levels, func setup at SS and hold at FF. The first node_data bit is also timed alone,
+# as it is the pin that the fault target loads.
+.PHONY: port-paths port-paths-fault
+
+port_pin = node_data[0]
+port_paths = python3 scripts/port_paths.py $(1) --lane-views $(BUILD)/$(LANE_LEVEL) --top-level $(TOP_LEVEL) \
+	--port '$(port_pin)' --out $(2) 2>&1 | tee $(2)/port_paths.log
+
+port-paths:
+	mkdir -p $(BUILD)/ports
+	$(call port_paths,$(flat_inputs),$(BUILD)/ports)
+
+# A copy of the lane SPEF with 10 fF more on the port node of the first node_data bit. Its flat
+# setup slack at SS must fall by more than the margin against the plain run and fail, while
+# the top alone stays as it was.
+port_fault = $(BUILD)/ports/fault
+
+port-paths-fault:
+	mkdir -p $(port_fault)
+	awk -v port='$(port_pin)' '$$1 == "*C_UNIT" { added = 10 / ($$3 == "PF" ? 1000 * $$2 : $$3 == "FF" ? $$2 : 0) } \
+	  $$1 ~ /^\*[0-9]+$$/ && $$2 == port && NF == 2 { id = $$1 } \
+	  $$1 == "*D_NET" { inside = ($$2 == id) } inside && $$1 == "*D_NET" { $$3 += added } \
+	  inside && /^\*(CONN|CAP|RES)/ { section = $$1 } \
+	  inside && section == "*CAP" && NF == 3 && $$2 == port { $$3 += added; loaded++ } \
+	  $$1 == "*END" { inside = 0 } { print } END { exit !loaded }' \
+	  $(BUILD)/$(LANE_LEVEL)/final.spef > $(port_fault)/loaded.spef
+	! $(call port_paths,$(filter-out $(BUILD)/$(LANE_LEVEL)/final.spef,$(flat_inputs)) $(port_fault)/loaded.spef,$(port_fault))
+	awk -v port='$(port_pin)' '$$1 == "FAIL" && $$2 == "setup" && $$3 == "SS" && $$5 == port { print; found = 1 } \
+	  END { exit !found }' $(port_fault)/port_paths.log
+	awk -v port='$(port_pin)' '$$1 ~ /^(PASS|FAIL)$$/ && $$2 == "setup" && $$3 == "SS" && $$5 == port && $$7 == "flat" \
+	  { if (FILENAME == ARGV[1]) plain[$$4] = $$8; else if ($$4 in plain) { drop = plain[$$4] - $$8; \
+	  print $$4, "flat slack through", port, plain[$$4], "->", $$8, "ps"; lanes++; if (drop <= 5) low++ } } \
+	  END { exit !(lanes && !low) }' $(BUILD)/ports/port_paths.log $(port_fault)/port_paths.log

@@ -521,5 +521,109 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - 
      - 
      - 
+   * - :doc:`release-1.2-a <release_1_2>`
+     - ``oce_lane_3l``
+     - c380082
+     - 133.38 x 58.86
+     - release run (718cf5a), sign-off
+     - +23.4
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 3,687.9
+     - 26,882
+     - 
+   * - :doc:`release-1.2-a <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - release run (718cf5a), sign-off; clock report failed (trunk 153.7 ps)
+     - 0.0
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 220.4
+     - 1,881
+     - 
+   * - :doc:`release-1.2-a-two-lane <release_1_2>`
+     - ``helmond_oce``
+     - 373a0ca
+     - 117.18 x 163.08
+     - release run (718cf5a), sign-off, both levels
+     - 0.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 204.6
+     - 
+     - 
+   * - :doc:`top3l-pins <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - final stage again, flat timing
+     - +23.5 (flat)
+     - 0
+     - +4.8 (flat)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`lane3l-hold <release_1_2>`
+     - ``oce_lane_3l``
+     - c380082
+     - 133.38 x 58.86
+     - tree to GDS again (trial), sign-off slack
+     - +16.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,618
+     - 25,696
+     - 
+   * - :doc:`release-1.2 <release_1_2>`
+     - ``oce_lane_3l``
+     - c380082
+     - 133.38 x 58.86
+     - release run (21c65d5), sign-off
+     - +23.4
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 3,687.9
+     - 26,882
+     - 
+   * - :doc:`release-1.2 <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - release run (21c65d5), sign-off, flat timing
+     - 0.0
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 220.4
+     - 1,881
+     - 
+   * - :doc:`release-1.2-two-lane <release_1_2>`
+     - ``helmond_oce``
+     - 373a0ca
+     - 117.18 x 163.08
+     - release run (21c65d5), sign-off, both levels
+     - 0.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 204.6
+     - 
+     - 
 
 Hold of the placed runs is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.
