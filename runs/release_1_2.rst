@@ -178,3 +178,68 @@ On the one path read in full (lane 2, ``cfg_wdata[7]``), the top's net reaches t
 The other rows were not read path by path, and the cause is open.
 Flat timing of those paths passes, at +83.2 ps of setup and +26.4 ps of hold at the worst, so the block's timing stands on flat timing, not on the top's own sign-off, at the lane boundary.
 On the build of release-1.2-a the fault target loads ``node_data[0]`` with 10 fF more in a copy of the lane's SPEF, and the report then reads flat setup through that pin 86 ps lower on every lane and fails.
+
+Trial lane3l-hold
+=================
+
+Release-1.2 misses two targets, flat hold at FF (+4.8 ps against +5 ps) and hold cells (4.87% of the block's cell area against 4.0%), and both come from the same setting.
+The lane's hold repair aimed at 20.2 ps everywhere (run record derivative) to cover the paths between its two clock pins, which flat timing reads worse than the lane alone because the top leaves the pins apart.
+The scan connections took most of it: 2,512 of the lane's 3,039 hold cells sit on them, against 1,419 of 1,833 in release 1.1's lane at 14.2 ps.
+The lane's flow SDC already gives the paths between the pins a hold uncertainty of its own, so trial lane3l-hold aims the repair at 14.2 ps again and raises that uncertainty from 15 to 22 ps, 20.2 - 14.2 = 6 ps for the pins and 1 ps for the 0.2 ps that release-1.2 missed.
+It ran the lane again from the tree on the placement of release-1.2 (4 threads), wrote its views, built the top again from synthesis with them (6 threads), and ran flat timing, the clock report, the hold report and both sign-offs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.2
+     - lane3l-hold
+   * - lane sign-off setup at SS / hold at FF (ps)
+     - +23.4 / +14.3
+     - +16.8 / +8.7
+   * - flat setup at SS / hold at FF (ps)
+     - +23.5 / +4.8
+     - +16.9 / +8.0
+   * - hold cells of the block
+     - 9,318, 549.4 um2, 4.87%
+     - 6,027, 355.1 um2, 3.20%
+   * - hold cells a lane / at the top
+     - 3,039 / 201
+     - 1,852 / 471
+   * - trunks at SS (ps)
+     - 128.5 to 143.0
+     - 127.7 to 140.9
+   * - lane pins within, SS / TT / FF (ps)
+     - 14.5 / 6.4 / 5.3
+     - 13.2 / 10.1 / 12.5
+
+The trial meets both targets, and the settings are committed after release 1.2, but it is not a release: it ran at other thread counts than the release, from a build folder that held release-1.2's placement, and its figures are not recorded.
+Its lane setup falls to +16.8 ps, near the +15 ps margin, and the flow read 15.3 ps before the leakage swaps against 22.1 ps in release-1.2, so the loss comes before them; which paths lost it was not read.
+The top gains 245 hold cells at the lane data inputs (314 against 69), whose cause was not read either.
+Sign-off of the trial without the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_lane_3l: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   fail cell_area_um2: 235.92, recorded as 220.38 (within 4.41)
+   fail excepted_endpoints: 394, recorded as 406 (within 0.02)
+   SIGNOFF FAIL helmond_oce_3l (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every check of the top but the record passes, at a hold slack of +14.6 ps and 82.72 mW.
+Its figures were then recorded with ``--record`` (runs/signoff.csv), so that a release run can build these settings against them; that run, with the power report and every own check, is still to come, and at another thread count its figures may fall outside the record's tolerances (the top's 394 excepted endpoints, for one, must match within 0.02).
+
+DRC coverage of the two-lane top
+================================
+
+The GDS of release-1.1-check went with the machine that built it, so ``make drc-coverage-top`` ran on the two-lane GDS of run release-1.2-a-two-lane, whose sign-off figures equal release 1.1's, at four threads and lowest priority beside the other runs.
+Each seed draws sign-off's 41 windows of the top anew, and the windows covered count sign-off's own draw of the run too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top seeds
+     - windows covered, of 204
+DRC_TABLE
+
+No draw found a violation.
+DRC_STOP_LINE

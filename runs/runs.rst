@@ -586,6 +586,19 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - 3,618
      - 25,696
      - 
+   * - :doc:`lane3l-hold <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - top again from synthesis (trial), sign-off (record failed), flat timing
+     - +16.9 (flat)
+     - 0
+     - +8.0 (flat)
+     - 0
+     - 0
+     - 235.9
+     - 
+     - 
    * - :doc:`release-1.2 <release_1_2>`
      - ``oce_lane_3l``
      - c380082

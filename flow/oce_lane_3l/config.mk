@@ -36,7 +36,6 @@ export TRIM_DELAY_BUFFERS = 1
 # placement estimates, global routing took 33 ps of it, and the repair there did nothing at
 # +1.6 ps, which sign-off read as +3.1 ps.
 export SETUP_SLACK_MARGIN = 25
-# Flat timing reads hold inside a lane up to 7 ps worse than the lane alone, on the paths from
-# core_clk registers to the packer's array_clk registers (+1.4 ps at FF with lane3l-3, alone
-# +8.4 ps), so the lane's hold repair aims 6 ps higher than the two-lane block's.
-export HOLD_SLACK_MARGIN = 20.2
+# Hold repair aims as in the two-lane block. The paths between the two clock pins, which flat
+# timing reads worse than the lane alone, take their extra margin from the flow SDC.
+export HOLD_SLACK_MARGIN = 14.2

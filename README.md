@@ -10,7 +10,8 @@ The picture is the routed top `helmond_oce` of release 1.1 (117.18 x 163.08 um),
 
 ## Status
 
-Release 1.2 is built from commit `21c65d5`, release 1.1 from commit `ea08644` and release 1.0 from commit `26c9fcb`; the commits after each change only documents, run records and report targets that no release step runs.
+Release 1.2 is built from commit `21c65d5`, release 1.1 from commit `ea08644` and release 1.0 from commit `26c9fcb`.
+The commits after `ea08644` and `26c9fcb` change nothing that their release steps read but the options of the derivative, which are off in the two-lane flow; those after `21c65d5` add documents, run records, a report target that no release step runs, and the derivative lane's settings of trial lane3l-hold.
 RTL freeze is declared at commit `c380082`, with the outline in the specification (die 117.18 x 163.08 um, core 115.02 x 160.92 um, lane 108 x 71.82 um).
 After the freeze the top's RTL changed once, in commit `373a0ca`, so that `hreadyout` and `hresp` come from registers and `hresetn` takes the AHB-Lite budget (Helmond-OCE design review, DR-28).
 The lane's RTL is that of `c380082`, and releases 1.1 and 1.2 change no RTL of either level.
@@ -18,6 +19,7 @@ The lane's RTL is that of `c380082`, and releases 1.1 and 1.2 change no RTL of e
 Release 1.2 adds the three-lane derivative `helmond_oce_3l` (section below) and keeps the two-lane block as it was.
 A clean checkout of `21c65d5` passes the derivative's release run with `SIGNOFF PASS oce_lane_3l` and `SIGNOFF PASS helmond_oce_3l` and the two-lane release run with `SIGNOFF PASS oce_lane` and `SIGNOFF PASS helmond_oce`, all with the release bars (runs release-1.2 and release-1.2-two-lane).
 Two targets of release 1.2 are missed, and are listed under known misses below: flat hold at FF is +4.8 ps against +5 ps, and hold cells take 4.87% of the block's cell area against 4.0%.
+Trial lane3l-hold meets both (+8.0 ps, 3.20%), and its settings of the derivative's lane are committed after release 1.2, so the derivative built from the head of `main` is not release 1.2: that is rebuilt from `21c65d5`, and the trial's settings are not yet released.
 `signoff/pending` is empty, and no sign-off item is open.
 
 Release 1.1 wins back the area and leakage that release 1.0 spent on hold repair and fast cells.
@@ -57,7 +59,7 @@ Coverage by the sign-off command reaches 100% of the lines and branches at every
 Known misses of release 1.2:
 
 - Flat hold at FF is +4.8 ps, 0.2 ps under the +5 ps margin, on paths inside lane 0 from `core_clk` registers to the angular unit's `array_clk` registers. Three attempts raised it from -7.0 ps: the lane pins matched under the plan's trunk budget (+1.4 ps, run top3l-over3), the lane's hold repair aimed 6 ps higher (+1.1 ps with a worse pin match, run release-1.2-a), and the matching that speeds a late pin first (+4.8 ps, trial top3l-pins and run release-1.2). The cause left is the tree stage, which balances the near lanes' trunks with delay stages on placement estimates: routing took 12 to 25 ps from the long trunks and nothing from the stages, so lane 0's `array_clk` pin comes 2.9 ps after its `core_clk` pin at FF, against an aim of 3 ps ahead, with every stage already SLVT.
-- Hold cells take 4.87% of the block's cell area, over the 4.0% that releases 1.1 and 1.2 aim at (the specification's limit is 8%). The lane's hold repair aims at 20.2 ps (the second attempt above), which the scan connections inside the lane take too, where the pin mismatch does not reach: 2,512 of the lane's 3,039 hold cells sit on scan connections (4.01% of the lane). One attempt was made, trial lane3l-hold in run record release-1.2, and this target stays open.
+- Hold cells take 4.87% of the block's cell area, over the 4.0% that releases 1.1 and 1.2 aim at (the specification's limit is 8%). The lane's hold repair aims at 20.2 ps (the second attempt above), which the scan connections inside the lane take too, where the pin mismatch does not reach: 2,512 of the lane's 3,039 hold cells sit on scan connections (4.01% of the lane). Trial lane3l-hold (run record release-1.2) aims the lane's repair at 14.2 ps again and gives the paths between the pins 7 ps more hold uncertainty instead: hold cells 3.20% and flat hold +8.0 ps, with lane setup +16.8 ps and flat setup +16.9 ps. It is committed after release 1.2 but not released, so both targets stay open until a release run builds it.
 - The lane's timing views read paths across the lane ports better than flat timing does (`make port-paths-3l`): by up to 74.5 ps for setup at SS on the register inputs, and by 20 to 26 ps for hold at FF on the code and node outputs, in both configurations. Flat timing of those paths passes with +83.2 ps of setup and +26.4 ps of hold, but the top's own sign-off overstates them. The wire behind the pins is gone (at most 0.78 fF on a data port, against up to 7.5 fF in release 1.1), and the cause left is open.
 
 Weak points: the derivative's lane setup, +23.4 ps, is set by the configuration-register paths into the angular unit's pair registers.
@@ -87,7 +89,7 @@ Run record release-1.2 holds the release runs and the last trials.
 
 Release 1.2 was built from a clean checkout of commit `21c65d5` into an empty build folder by `make release-3l NUM_CORES=8` (run release-1.2), and the two-lane release ran beside it from another clean checkout of the same commit by `make release NUM_CORES=6` (run release-1.2-two-lane).
 The derivative's run took 108 minutes and the two-lane run 106, side by side, and both ended with exit status 0: every sign-off passed with the release bars, every own check and fault target passed, and each hand-off set was built and read back.
-The derivative's recorded figures in `runs/signoff.csv` were written by `--record` on the build of `072ed12` and are unchanged since, within the sign-off command's tolerances.
+The derivative's recorded figures in `runs/signoff.csv` of `21c65d5` were written by `--record` on the build of `072ed12`, and those of run release-1.2 equal them to the digits recorded. At the head of `main` the derivative's rows are those of trial lane3l-hold, recorded for the release run that is to build its settings.
 An earlier pair of runs on commit `718cf5a` (release-1.2-a) passed both sign-offs and every own check but the derivative's clock report, whose trunks read up to 153.7 ps against the plan's 145 ps, and led to the matching of lane pins in `21c65d5`.
 The hand-off set of the derivative is built apart in `build_3l/handoff` and read back by `make handoff-3l`.
 
