@@ -239,7 +239,16 @@ Each seed draws sign-off's 41 windows of the top anew, and the windows covered c
 
    * - top seeds
      - windows covered, of 204
-DRC_TABLE
+   * - sign-off's draw
+     - 41
+   * - 1 to 4
+     - 66, 83, 96, 106
+   * - 5 to 9
+     - 112, 120, 130, 144, 151
+   * - 10 to 14
+     - 159, 164, 167, 174, 177
 
 No draw found a violation.
-DRC_STOP_LINE
+The loop was stopped after seed 14, with 27 windows never drawn and still adding three to seven windows a seed, so it had not reached its end of ten seeds without a new window.
+The map of the windows and the list of those never drawn are in runs/drc_coverage_top_1_2.rst (``scripts/drc_coverage.py``), and those 27 windows are not checked by any deck.
+The seeds took 447 to 1,758 s each, the longer ones while the release runs loaded the machine.

@@ -11,7 +11,8 @@ The picture is the routed top `helmond_oce` of release 1.1 (117.18 x 163.08 um),
 ## Status
 
 Release 1.2 is built from commit `21c65d5`, release 1.1 from commit `ea08644` and release 1.0 from commit `26c9fcb`.
-The commits after `ea08644` and `26c9fcb` change nothing that their release steps read but the options of the derivative, which are off in the two-lane flow; those after `21c65d5` add documents, run records, a report target that no release step runs, and the derivative lane's settings of trial lane3l-hold.
+After `ea08644` the two-lane flow changed only in options that are off there, and its release run still gives release 1.1's figures (runs release-1.2-a-two-lane and release-1.2-two-lane).
+The commits after `21c65d5` add documents, run records, a report target that no release step runs, and the derivative lane's settings of trial lane3l-hold.
 RTL freeze is declared at commit `c380082`, with the outline in the specification (die 117.18 x 163.08 um, core 115.02 x 160.92 um, lane 108 x 71.82 um).
 After the freeze the top's RTL changed once, in commit `373a0ca`, so that `hreadyout` and `hresp` come from registers and `hresetn` takes the AHB-Lite budget (Helmond-OCE design review, DR-28).
 The lane's RTL is that of `c380082`, and releases 1.1 and 1.2 change no RTL of either level.
@@ -101,7 +102,7 @@ Both levels were then signed off with `--record`, and the recorded figures were 
 A clean checkout of `ea08644` was then run through `make release NUM_CORES=8` from an empty build folder (run release-1.1-check, 61 minutes): both levels gave `SIGNOFF PASS`, every own check passed, and the netlists, sign-off figures, flat timing, clock, power and IR reports equal those of run release-1.1.
 Hold cells by level and class are in runs/hold_release_1_1.rst (`make hold-report`).
 The two-lane release ran again from clean checkouts of `718cf5a` and `21c65d5` (runs release-1.2-a-two-lane and release-1.2-two-lane), whose two-lane flow differs from `ea08644` only in options that are off there: both passed, and their sign-off figures equal release 1.1's recorded ones to the last digit recorded.
-DRC coverage of the top (`make drc-coverage-top`) ran on the GDS of run release-1.2-a-two-lane, because the machine that held release-1.1-check's build was replaced; DRC_TOP_LINE
+DRC coverage of the top (`make drc-coverage-top`) ran on the GDS of run release-1.2-a-two-lane, because the machine that held release-1.1-check's build was replaced; sign-off's draw and seeds 1 to 14 covered 177 of the top's 204 windows with no violation, and the loop was stopped before its end with 27 windows never drawn (run record release-1.2, runs/drc_coverage_top_1_2.rst).
 Known misses of release 1.1: at 1.25 times the shift workload the lane's own VDD drop is 0.528%, over the 0.5% share that the design review (DR-44) gives the lane, though the block's total of 0.848% is inside the 3% limit (run release-1.1-check).
 Its scan-shift fault target did not test the lockup-latch fault: the target looked for `DLLx1_ASAP7_75t_R`, which the leakage swaps had turned into SLVT latches, so that fault was skipped without an error. The target now matches latches of every threshold, and on the release 1.1 build it rejects the fault (8 of 24 chains fail).
 The same misreading of port paths by the lane's timing views as in release 1.2 holds for release 1.1 (runs/port_paths_2l.rst), where the wire behind some lane pins (up to 7.5 fF) comes on top.
