@@ -279,15 +279,15 @@ hold-report-fault:
 
 port_pin = node_data[0]
 port_paths = python3 scripts/port_paths.py $(1) --lane-views $(BUILD)/$(LANE_LEVEL) --top-level $(TOP_LEVEL) \
-	--port '$(port_pin)' --out $(2) 2>&1 | tee $(2)/port_paths.log
+	--view-config flow/$(LANE_LEVEL)/config.mk --port '$(port_pin)' --out $(2) 2>&1 | tee $(2)/port_paths.log
 
 port-paths:
 	mkdir -p $(BUILD)/ports
 	$(call port_paths,$(flat_inputs),$(BUILD)/ports)
 
-# A copy of the lane SPEF with 10 fF more on the port node of the first node_data bit. Its flat
-# setup slack at SS must fall by more than the margin against the plain run and fail, while
-# the top alone stays as it was.
+# A copy of the lane SPEF with 10 fF more on the port node of the first node_data bit. The
+# view's error at that pin, setup at SS, must grow by more than the margin against the plain run
+# on every lane, and the group must fail.
 port_fault = $(BUILD)/ports/fault
 
 port-paths-fault:
@@ -302,7 +302,8 @@ port-paths-fault:
 	! $(call port_paths,$(filter-out $(BUILD)/$(LANE_LEVEL)/final.spef,$(flat_inputs)) $(port_fault)/loaded.spef,$(port_fault))
 	awk -v port='$(port_pin)' '$$1 == "FAIL" && $$2 == "setup" && $$3 == "SS" && $$5 == port { print; found = 1 } \
 	  END { exit !found }' $(port_fault)/port_paths.log
-	awk -v port='$(port_pin)' '$$1 ~ /^(PASS|FAIL)$$/ && $$2 == "setup" && $$3 == "SS" && $$5 == port && $$7 == "flat" \
-	  { if (FILENAME == ARGV[1]) plain[$$4] = $$8; else if ($$4 in plain) { drop = plain[$$4] - $$8; \
-	  print $$4, "flat slack through", port, plain[$$4], "->", $$8, "ps"; lanes++; if (drop <= 5) low++ } } \
+	awk -v port='$(port_pin)' '$$1 ~ /^(PASS|FAIL)$$/ && $$2 == "setup" && $$3 == "SS" && $$5 == port \
+	  && match($$0, /view error [-+][0-9.]+ ps/) { error = substr($$0, RSTART + 11, RLENGTH - 14) + 0; \
+	  if (FILENAME == ARGV[1]) plain[$$4] = error; else if ($$4 in plain) { drop = plain[$$4] - error; \
+	  print $$4, "view error at", port, plain[$$4], "->", error, "ps"; lanes++; if (drop <= 5) low++ } } \
 	  END { exit !(lanes && !low) }' $(BUILD)/ports/port_paths.log $(port_fault)/port_paths.log

@@ -7,6 +7,14 @@ if {$view eq "top"} {
 source [file join [file dirname [info script]] flat_design.tcl]
 
 constrain func
+# PORT_NO_DERATE=1 sets the on-chip variation derates aside in both views, to show their share
+# of the difference.
+if {[info exists ::env(PORT_NO_DERATE)] && $::env(PORT_NO_DERATE)} {
+  unset_timing_derate
+  fact derate off
+} else {
+  fact derate on
+}
 set_cmd_units -time ps -capacitance fF
 fact session $view $corner
 
@@ -68,6 +76,73 @@ foreach lane $lanes {
     close $paths
     report_checks -path_delay $side $how $pins -format full_clock_expanded -fields {slew cap} -digits 1 \
       >> $out/paths.rpt
+  }
+}
+
+# The view's own error at each lane pin, free of what lies outside the lane: the port budgets
+# of the top count from the mean clock arrival over its registers, and flat timing counts the
+# lanes' registers into that mean. On the worst path through each pin, an input is judged by
+# the required time at the top's pin that drives it, and an output by the arrival at the first
+# top pin that it reaches. Setup: req = arr + slack; hold: req = arr - slack.
+proc point_at_edge {end lane direction} {
+  set points [get_property $end points]
+  set inside [lmap point $points { expr {[string first $lane/ [get_full_name [get_property $point pin]]] == 0} }]
+  if {$direction eq "in"} {
+    set first [lsearch -exact $inside 1]
+    if {$first < 1} { return {} }
+    return [lindex $points [expr {$first - 1}]]
+  }
+  set last [lsearch -exact -all $inside 1]
+  if {![llength $last]} { return {} }
+  set after [expr {[lindex $last end] + 1}]
+  if {$after >= [llength $points]} { return {} }
+  return [lindex $points $after]
+}
+
+foreach lane $lanes {
+  foreach pin [get_pins -of_objects [get_cells [escaped $lane]]] {
+    set direction [get_property $pin direction]
+    if {$direction ni {input output}} continue
+    set port [get_property $pin name]
+    set groups [port_groups $port]
+    if {![llength $groups]} continue
+    set direction [expr {$direction eq "input" ? "in" : "out"}]
+    set how [expr {$view eq "top" && $direction eq "in" ? "-to" : "-through"}]
+    set worst {}
+    foreach end [find_timing_paths -path_delay $side $how $pin -group_path_count 1 -endpoint_path_count 1] {
+      set slack [sta::time_sta_ui [$end slack]]
+      if {$slack > 1e20} continue
+      if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $end] }
+    }
+    if {$worst eq ""} {
+      fact pin_nopath $lane $port $direction
+      continue
+    }
+    lassign $worst slack end
+    set point [point_at_edge $end $lane $direction]
+    if {$point eq ""} { error "no top pin next to $lane/$port on its worst path" }
+    set arrival [get_property $point arrival]
+    if {$direction eq "in"} {
+      set value [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+      set kind required
+    } else {
+      set value $arrival
+      set kind arrival
+    }
+    fact pin $lane $port $direction $kind [get_full_name [get_property $point pin]] [format %.1f $value] \
+      [format %.1f $slack]
+  }
+}
+
+# slews at the lane's input pins, which the view's checks assume within ranges
+if {$view eq "top"} {
+  foreach lane $lanes {
+    foreach pin [get_pins -of_objects [get_cells [escaped $lane]]] {
+      if {[get_property $pin direction] ne "input"} continue
+      set port [get_property $pin name]
+      if {$port ni $clock_ports && [port_groups $port] eq ""} continue
+      fact pin_slew $lane $port [format %.1f [get_property $pin slew_max]] [format %.1f [get_property $pin slew_min]]
+    }
   }
 }
 
