@@ -39,3 +39,15 @@ export SETUP_SLACK_MARGIN = 25
 # Hold repair aims as in the two-lane block. The paths between the two clock pins, which flat
 # timing reads worse than the lane alone, take their extra margin from the flow SDC.
 export HOLD_SLACK_MARGIN = 14.2
+# timing views
+# The top reads the lane through its views, whose check arcs write_timing_model finds without
+# the derates and at ideal slews: on the routed top of trial lane3l-hold they read paths into
+# the lane up to 56.5 ps (setup, SS) and 20.5 ps (hold, FF) better than flat timing (run record
+# port-views). The checks are found again with the derates of ports.sdc, setup at the largest
+# data slew and the smallest clock slew and hold the other way round, and the fast view's
+# clock-to-output arcs take the earliest arrival (flow/scripts/view_checks.tcl). The clock
+# ranges hold the slews that the trunks of that top give the lane pins (25.7 to 47.1 ps at SS,
+# 21.2 to 42.8 ps at FF); the largest data slew becomes each data pin's max_transition, which
+# the top's repair and sign-off keep.
+export LANE_VIEW_CLOCK_SLEW = slow {24 50} typical {22 48} fast {20 46}
+export LANE_VIEW_INPUT_SLEW = 160 5
