@@ -10,15 +10,8 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(RESULTS_DIR)/$stage.odb
 set constraints $::env(OCE_ROOT)/constraints/$::env(DESIGN_NICKNAME)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
 set built [expr {[string index $stage 0] >= 4}]
 set extracted [file exists $::env(RESULTS_DIR)/$stage.spef]
-if {$extracted} {
-  log_cmd read_spef $::env(RESULTS_DIR)/$stage.spef
-} else {
-  log_cmd estimate_parasitics -placement
-}
 
 # Options of the derivative's lane, off where unset (view_checks.tcl):
 #   LANE_VIEW_CLOCK_SLEW  smallest and largest slew at the clock pins by corner, in ps, as
@@ -27,7 +20,8 @@ if {$extracted} {
 # With both, the check arcs are found again with the derates, setup at the smallest clock slew
 # and the largest data slew, hold the other way round; clock-to-output arcs are written at the
 # largest clock slew, and in the fast view, which the top's hold reads, at the smallest with
-# the earliest arrival.
+# the earliest arrival. Without them the session runs in its earlier order, which fixes the
+# order of the arcs in the model.
 set checks [expr {[env_var_exists_and_non_empty LANE_VIEW_CLOCK_SLEW] || \
                   [env_var_exists_and_non_empty LANE_VIEW_INPUT_SLEW]}]
 if {$checks} {
@@ -38,11 +32,22 @@ if {$checks} {
   lassign [dict get $::env(LANE_VIEW_CLOCK_SLEW) $scene] clock_min clock_max
   lassign $::env(LANE_VIEW_INPUT_SLEW) slew_max slew_min
   source [file join [file dirname [info script]] view_checks.tcl]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  log_cmd read_spef $::env(RESULTS_DIR)/$stage.spef
+  # the margins first, in constraints of their own, then the views' constraints for the model
   set margins [view_checks::margins $constraints/views.sdc $constraints/ports.sdc $clock_min $clock_max \
                  $slew_max $slew_min]
+  log_cmd read_sdc $constraints/views.sdc
+} else {
+  log_cmd read_sdc $constraints/views.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$extracted} {
+    log_cmd read_spef $::env(RESULTS_DIR)/$stage.spef
+  } else {
+    log_cmd estimate_parasitics -placement
+  }
 }
 
-log_cmd read_sdc $constraints/views.sdc
 if {$built} {
   set_propagated_clock [all_clocks]
 }
