@@ -337,18 +337,20 @@ def main():
         clock_max = max(value[0] for value in clocks.values())
         check(results, low <= clock_min and clock_max <= high, f"slews {corner} clock pins",
               f"{clock_min:.1f} to {clock_max:.1f} ps, view range {low:g} to {high:g} ps")
-        worst_key = max(data, key=lambda key: data[key][0])
-        check(results, data[worst_key][0] <= data_high, f"slews {corner} data pins, largest",
-              f"{data[worst_key][0]:.1f} ps at {'/'.join(worst_key)}, view's largest {data_high:g} ps")
-        least_key = min(timed, key=lambda key: timed[key][1]) if timed else None
-        least = timed[least_key][1] if timed else None
-        check(results, least is not None and least >= data_low, f"slews {corner} timed data pins, smallest",
-              f"{least:.1f} ps at {'/'.join(least_key)}, view's smallest {data_low:g} ps" if timed
-              else "no timed data pin")
+        # Only pins with a path carry checks in the view, and its slew limit.
+        if not timed:
+            check(results, False, f"slews {corner} timed data pins", "no timed data pin")
+            continue
+        worst_key = max(timed, key=lambda key: timed[key][0])
+        check(results, timed[worst_key][0] <= data_high, f"slews {corner} timed data pins, largest",
+              f"{timed[worst_key][0]:.1f} ps at {'/'.join(worst_key)}, view's largest {data_high:g} ps")
+        least_key = min(timed, key=lambda key: timed[key][1])
+        least = timed[least_key][1]
+        check(results, least >= data_low, f"slews {corner} timed data pins, smallest",
+              f"{least:.1f} ps at {'/'.join(least_key)}, view's smallest {data_low:g} ps")
         slew_lines.append(f"Slews at {corner}: clock pins {clock_min:.1f} to {clock_max:.1f} ps against the view's "
-                          f"{low:g} to {high:g} ps; data pins at most {data[worst_key][0]:.1f} ps against "
-                          f"{data_high:g} ps, and timed data pins at least "
-                          f"{least if least is not None else float('nan'):.1f} ps against {data_low:g} ps.")
+                          f"{low:g} to {high:g} ps; timed data pins {least:.1f} to {timed[worst_key][0]:.1f} ps "
+                          f"against {data_low:g} to {data_high:g} ps.")
     print()
 
     # Port nets of the lane, largest first. The wire comes from the lane SPEF and the loads from
