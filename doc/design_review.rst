@@ -223,37 +223,37 @@ Bench runs are named by their ``+test`` argument.
      - Lane 2's pins sit about 208 um of trunk from the southwest corner. Built as in release 1.1, its trunk would take 153 to 160 ps at SS and, with release 1.1's lane trees of 196 to 206 ps, the far lane would reach 350 to 361 ps against the 350 ps limit.
      - serious
      - At SS at most 145 ps from the ``core_clk`` port to any lane pin and at most 185 ps inside the lane. Trunks over two stages get BUFx16f drivers, the top's clock nets route on M6 and M7, and a lane's reset synchronizer hangs one stage before the pin. The lane's tree is SLVT, and the tree builder's delay buffers ahead of the ungated registers are trimmed until they meet the gated ones.
-     - ``make clock-report-3l`` (run release-1.2): trunks 128.5 to 143.0 ps and lane trees 165.1 to 184.6 ps at SS, insertion 335.5 ps, lane pins within 14.5, 6.4 and 5.3 ps at SS, TT and FF. Run release-1.2-a read 153.7 ps on a trunk, and the matching of lane pins after routing now speeds a late pin first (run record release-1.2)
+     - ``make clock-report-3l`` (run release-1.2-b): trunks 127.7 to 140.9 ps and lane trees 164.9 to 178.9 ps at SS, insertion 309.6 ps, lane pins within 13.2, 10.1 and 12.5 ps at SS, TT and FF. Run release-1.2-a read 153.7 ps on a trunk, and the matching of lane pins after routing now speeds a late pin first (run record release-1.2)
    * - DR-42
      - Over a window from the first lane's first bin to the last lane's last bin, three slices of unequal bin counts give 2,560 to 2,780 bins per 1000 cycles, under 2,940, with every lane coding one bin a cycle.
      - serious
      - The derivative's workload starts the three lanes together on slices of at least 2,500 nodes whose bin counts are equal within 1%, and the bench prints ``FIGURE block_bins_per_kcycle`` over that window.
-     - ``+test=workload`` of the derivative's bench, slices of 40,007, 40,004 and 40,000 bins, 2,995.3 bins per 1000 cycles and 999.3 for the slowest lane, recorded by sign-off as ``bench_block_bins_per_kcycle`` (runs lane3l-2 and release-1.2)
+     - ``+test=workload`` of the derivative's bench, slices of 40,007, 40,004 and 40,000 bins, 2,995.3 bins per 1000 cycles and 999.3 for the slowest lane, recorded by sign-off as ``bench_block_bins_per_kcycle`` (runs lane3l-2 and release-1.2-b)
    * - DR-43
      - ``LANES`` defaults to 2 and neither the bench nor the design description may override a parameter, so the sign-off of a three-lane netlist would compare it with two-lane RTL.
      - serious
      - The thin top ``helmond_oce_3l`` instantiates ``helmond_oce`` with ``LANES`` = 3 and adds no logic. The bench takes the lane count and the top's name from the defines ``OCE_LANES`` and ``OCE_TOP``, which the derivative's design descriptions set. The lane keeps its cell name under the level ``oce_lane_3l``.
-     - ``SIGNOFF PASS oce_lane_3l`` and ``SIGNOFF PASS helmond_oce_3l`` with the release bars, equivalence and bench with 192-bit ``node_data`` (run release-1.2)
+     - ``SIGNOFF PASS oce_lane_3l`` and ``SIGNOFF PASS helmond_oce_3l`` with the release bars, equivalence and bench with 192-bit ``node_data`` (run release-1.2-b)
    * - DR-44
      - At 1.25 times the shift workload the lane's VDD drop was 0.540% in release 1.0 and 0.528% in release 1.1, at the coder's range adder, over its 0.5% share, and in the derivative the whole lane shifts as one group.
      - serious
      - The shares of 2.5% at the top and 0.5% in the lane hold in both workloads, checked by the project's analysis per level and rail. The derivative's lane has its M5 straps at half pitch, which doubles the via stacks from M2 to M5.
-     - run release-1.1-check lists release 1.1's shares (lane VDD in shift 0.528%, a known miss); ``make ir-lane-3l ir-top-3l`` (run release-1.2): lane at most 0.311% (VSS, shift), top at most 0.819% (VDD, functional), block at most 0.963%
+     - run release-1.1-check lists release 1.1's shares (lane VDD in shift 0.528%, a known miss); ``make ir-lane-3l ir-top-3l`` (run release-1.2-b): lane at most 0.311% (VSS, shift), top at most 0.819% (VDD, functional), block at most 0.963%
    * - DR-45
      - A die-area band set before the derivation allowed 51.7% to 54.2% utilization and a 1.48:1 die.
      - minor
      - A locked goal holds height over width to 1.38 to 1.42 beside the area band, and the floorplan check holds the derivative's top to 53% utilization and a 1.4 aspect.
-     - the derived outline, 142.56 x 198.72 um, 28,329.5 um2, 1.394 (run record derivative); sign-off's goals and ``make check-final-top-3l`` on the routed top (run release-1.2)
+     - the derived outline, 142.56 x 198.72 um, 28,329.5 um2, 1.394 (run record derivative); sign-off's goals and ``make check-final-top-3l`` on the routed top (run release-1.2-b)
    * - DR-46
      - Some lane pins of release 1.1 lead to about 10 fF of wire inside the lane before the first buffer, which the lane's Liberty view does not show, and the top needed delay-cell rules at the lane pins to work round it.
      - minor
      - In the derivative's lane every port buffer is placed at its pin and held there, and each chain enters through a buffer at its ``scan_in`` pin.
-     - ``make port-paths-3l`` and ``make port-paths`` (runs/port_paths_3l.rst, runs/port_paths_2l.rst): the largest data port net is 0.78 fF in the derivative's lane against 7.5 fF in release 1.1's. Flat timing still reads the port paths worse than the top alone with the lane's views, by up to 74.5 ps for setup at SS and 26 ps for hold at FF in both configurations, a known miss whose cause is open
+     - ``make port-paths-3l`` and ``make port-paths`` (runs/port_paths_3l.rst, runs/port_paths_2l.rst): the largest data port net is 0.78 fF in the derivative's lane against 7.5 fF in release 1.1's. The report now judges each pin by the view's own error, and the views of release 1.2 still give away up to 56.5 ps for setup at SS and 20.5 ps for hold at FF (runs port-views-a, port-views-2l), a known miss: OpenSTA's ``write_timing_model`` sets the derates aside, finds scalar checks at ideal pin slews, and gives outputs their latest arrival for hold. ``flow/scripts/view_checks.tcl`` finds the checks again, and its views read within 3.7 ps (run port-views-c); a top built with them missed flat hold at FF (+4.3 ps, trial lane3l-views), so they are committed off
    * - DR-47
      - The top of release 1.1 held 312 hold cells, 9.2% of its own cell area, with no breakdown by cause.
      - minor
      - ``make hold-report`` gives the hold cells by level and by class. In release 1.1, 117 of the top's 123 other cells sit on the AHB-Lite inputs into the bus registers, which the specification's minimum input delay of 0 ps requires, and 99 at the lanes' data inputs.
-     - runs/hold_release_1_1.rst (run release-1.1-check) and runs/hold_release_1_2.rst (run release-1.2): the derivative's top holds 201 hold cells (5.7% of its own area), 69 of them at lane data inputs and 97 other, while the block is at 4.87% against the 4.0% aimed at, a known miss, with 2,512 of each lane's 3,039 on scan connections
+     - runs/hold_release_1_1.rst (run release-1.1-check) and runs/hold_release_1_2.rst (run release-1.2-b): the block holds 6,027 hold cells, 3.20% of its cell area against the 4.0% aimed at, 1,466 of each lane's 1,852 on scan connections; the derivative's top holds 471 (12.1% of its own area), 314 of them at lane data inputs and 118 other. Run release-1.2 was at 4.87% with the lane's repair aimed at 20.2 ps everywhere; the lane now aims at 14.2 ps and gives the paths between its two clock pins their own hold uncertainty (run record release-1.2)
    * - DR-48
      - Release 1.1 had not been built from a clean checkout of its record commit, and DRC draws had left 8 lane and 94 top windows of its GDS unchecked.
      - minor

@@ -675,4 +675,9 @@ The lane pins are matched after routing as in the two-lane block, with ``array_c
 Each pin counts what the clock report reads beyond it inside the lane, 4.5 ps behind ``array_clk`` and 6.5 ps behind ``core_clk``, whose net also leads to a delay buffer of the lane's tree 19 um inside.
 The tree stage balances the near lanes' trunks to the latest pin with delay stages on placement estimates, and routing takes 12 to 25 ps from the long trunks but nothing from the stages, so after routing the near lanes' pins come late.
 The matching therefore ranks each threshold swap by the lanes' miss at FF plus ten times the excess of the later pin over the limit, so that a late pin is sped up before the other is slowed (run record release-1.2).
-Flat timing reads hold inside a lane up to 7 ps worse than the lane alone, on the paths from ``core_clk`` registers to the packer's ``array_clk`` registers, so the derivative's lane repairs hold to 20.2 ps instead of 14.2 ps.
+Flat timing reads hold inside a lane up to 7 ps worse than the lane alone, on the paths from ``core_clk`` registers to the packer's ``array_clk`` registers.
+The derivative's lane repairs hold to 14.2 ps, as the two-lane lane does, and its flow SDC gives the paths between its two clock pins a hold uncertainty of 22 ps instead of 15 ps; a repair to 20.2 ps everywhere put most of its cells on scan connections, where the pins' mismatch does not reach (run record release-1.2, trial lane3l-hold).
+
+The lane's views come from OpenSTA's ``write_timing_model``, which sets the derates aside, finds each check as a scalar at the slews of its session (none at the ports), and gives each output its latest arrival for hold too.
+``flow/scripts/view_checks.tcl`` finds the checks again with the derates of the lane's ports.sdc, setup at the largest data slew and smallest clock slew and hold the other way round, writes the largest data slew as each timed data pin's ``max_transition``, and moves the fast view's clock-to-output arcs to the earliest arrival (``LANE_VIEW_CLOCK_SLEW``, ``LANE_VIEW_INPUT_SLEW``).
+Those views read every lane pin within 5 ps of flat timing, but the top rebuilt with them missed flat hold at FF, and the options are off in release 1.2 (run record release-1.2, section Trial lane3l-views).

@@ -3,7 +3,9 @@ release-1.2
 ===========
 
 Release 1.2 builds the three-lane derivative, ``oce_lane_3l`` and ``helmond_oce_3l``, from a clean checkout with the release bars, and runs the two-lane release again on the same commit.
-Each run below cloned its commit into a new folder, linked its build folder to an empty one, and ran once: ``make release-3l NUM_CORES=8`` for the derivative and ``make release NUM_CORES=6`` for the two-lane block, side by side on the 15 cores of the machine.
+Each release run below cloned its commit into a new folder, linked its build folder to an empty one, and ran once: ``make release-3l NUM_CORES=8`` for the derivative and ``make release NUM_CORES=6`` for the two-lane block, side by side on the 15 cores of the machine.
+Release 1.2 is the build of commit ``22c94af`` (runs release-1.2-b and release-1.2-b-two-lane), which meets every target of the derivative.
+The first release build, of commit ``21c65d5`` (run release-1.2), missed two of them and is superseded; its record stays below.
 
 Run release-1.2-a
 =================
@@ -162,8 +164,10 @@ The worst paths of both levels, with each lockup latch's borrow and window, are 
 Port paths
 ==========
 
+This section reads the report as it stood at run release-1.2, when it judged each group of lane pins by its worst slack; it now judges each pin by the view's own error (section Port views).
+
 ``make port-paths-3l`` times the paths across each lane's data ports twice in func mode, setup at SS and hold at FF, one corner a session: on the top alone with the lane's Liberty view, and flat with both levels' netlists and SPEF.
-On the build of release-1.2 it fails 34 of its 48 rows (runs/port_paths_3l.rst), and on the two-lane build of release-1.2-a-two-lane, whose figures equal release 1.1's, 19 of 32 (runs/port_paths_2l.rst):
+On the build of release-1.2 it failed 34 of its 48 rows, and on the two-lane build of release-1.2-a-two-lane, whose figures equal release 1.1's, 19 of 32 (runs/port_paths_3l.rst and runs/port_paths_2l.rst now hold the per-pin reports of release-1.2-b and release-1.2-b-two-lane):
 
 .. code-block:: text
 
@@ -175,7 +179,7 @@ On the build of release-1.2 it fails 34 of its 48 rows (runs/port_paths_3l.rst),
 The wire behind the lane's pins is gone: the largest data port net of the derivative's lane holds 0.78 fF (``cfg_addr[6]``, pins included), against 7.54 fF (``code_bytes[1]``) in release 1.1's, and each view's pin capacitance equals its net's.
 Flat timing still reads the port paths up to 74.5 ps worse for setup and 25.8 ps worse for hold than the top does with the views.
 On the one path read in full (lane 2, ``cfg_wdata[7]``), the top's net reaches the lane pin with 255 to 398 ps of slew, and the lane's first hold buffer then takes 208 ps in flat timing, while the view's setup check at that slew takes 18.3 ps off.
-The other rows were not read path by path, and the cause is open.
+The other rows were not read path by path then; section Port views gives the causes.
 Flat timing of those paths passes, at +83.2 ps of setup and +26.4 ps of hold at the worst, so the block's timing stands on flat timing, not on the top's own sign-off, at the lane boundary.
 On the build of release-1.2-a the fault target loads ``node_data[0]`` with 10 fF more in a copy of the lane's SPEF, and the report then reads flat setup through that pin 86 ps lower on every lane and fails.
 
@@ -213,7 +217,7 @@ It ran the lane again from the tree on the placement of release-1.2 (4 threads),
      - 14.5 / 6.4 / 5.3
      - 13.2 / 10.1 / 12.5
 
-The trial meets both targets, and the settings are committed after release 1.2, but it is not a release: it ran at other thread counts than the release, from a build folder that held release-1.2's placement, and its figures are not recorded.
+The trial meets both targets, and the settings were committed after run release-1.2, but it is not a release (run release-1.2-b, below, then built them as one): it ran at other thread counts than the release, from a build folder that held release-1.2's placement, and its figures are not recorded.
 Its lane setup falls to +16.8 ps, near the +15 ps margin, and the flow read 15.3 ps before the leakage swaps against 22.1 ps in release-1.2, so the loss comes before them; which paths lost it was not read.
 The top gains 245 hold cells at the lane data inputs (314 against 69), whose cause was not read either.
 Sign-off of the trial without the release bars:
@@ -252,3 +256,128 @@ No draw found a violation.
 The loop was stopped after seed 14, with 27 windows never drawn and still adding three to seven windows a seed, so it had not reached its end of ten seeds without a new window.
 The map of the windows and the list of those never drawn are in runs/drc_coverage_top_1_2.rst (``scripts/drc_coverage.py``), and those 27 windows are not checked by any deck.
 The seeds took 447 to 1,758 s each, the longer ones while the release runs loaded the machine.
+
+Run release-1.2-b
+=================
+
+Commit ``22c94af`` holds the flow of ``21c65d5`` with the lane settings of trial lane3l-hold, the figures recorded from that trial's build, and documents.
+The derivative's run (release-1.2-b) took 88 minutes and the two-lane run (release-1.2-b-two-lane) 79, side by side, and both ended with exit status 0: every sign-off passed with the release bars, every own check and fault target passed, and both hand-off sets were built and read back.
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_lane_3l: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS helmond_oce_3l: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   SIGNOFF PASS oce_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS helmond_oce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+All four levels' figures equal their rows in ``runs/signoff.csv`` to the digits that sign-off prints: the derivative's those recorded from trial lane3l-hold, which ran at 4 and 6 threads, and the two-lane block's those of release 1.1.
+Flat timing and the clock report:
+
+.. code-block:: text
+
+   PASS setup func SS: worst 16.9 ps over 27034 endpoints, 0 failing
+   PASS hold func FF: worst 8.0 ps over 26891 endpoints, 0 failing
+   PASS hold shift FF: worst 8.1 ps over 26958 endpoints, 0 failing
+   PASS hold capture FF: worst 8.0 ps over 40089 endpoints, 0 failing
+   PASS insertion core_clk func SS: 309.6 ps, limit 350
+   PASS skew core_clk func SS: 40.4 ps over 12812 sinks, limit 80
+   PASS lane pins core_clk func SS: 13.2 ps over 6 pins, u_block/g_lane[2].u_lane/array_clk first, u_block/g_lane[0].u_lane/core_clk last, limit 30
+   PASS trunk core_clk u_block/g_lane[0].u_lane/core_clk SS: 140.9 ps, limit 145
+   PASS lane tree core_clk u_block/g_lane[2].u_lane/array_clk SS: 178.9 ps over 1376 sinks, limit 185
+
+Insertion is 309.6, 239.0 and 203.7 ps at SS, TT and FF, skew 40.4, 35.2 and 45.8 ps, lane pins within 13.2, 10.1 and 12.5 ps, trunks 127.7 to 140.9 ps and lane trees 164.9 to 178.9 ps at SS, and the shift clocks' skew at most 41.5 ps.
+Sign-off reads the lane at +16.8 ps of setup (func, SS) and +8.7 ps of hold (FF), and the top at +85.2 ps of setup (func, SS) and +14.6 ps of hold (capture, FF).
+The worst flat hold path at FF runs inside lane 2, from ``u_planar/u_node_queue/head_data[94]`` (``core_clk``) to the scan input of ``u_packer/items/storage[1].item[19]`` behind a clock gate on ``array_clk``, whose tree starts 9.7 ps after the ``core_clk`` tree's at FF.
+
+The hold report (runs/hold_release_1_2.rst) gives 6,027 hold cells, 355.1 um2 and 3.20% of the block's cell area: 1,852 a lane (1,466 on scan connections, 221 at lane data inputs, 165 other) and 471 at the top (39, 314 and 118).
+The power report (runs/power_release_1_2.rst) gives 79,237 standard cells and 11,089.5 um2 for the block, 4.3% SLVT, and standard-cell leakage at SS of 261.6 uW a lane, 29.1 uW at the top and 813.7 uW for the block; sign-off's power at TT is 82.72 mW.
+At 1.25 times both workloads (``make ir-lane-3l ir-top-3l``) the top's share is at most 0.819% (functional, VDD) and 0.455% in shift, the lane's at most 0.147% (functional) and 0.311% (shift, VSS), and the block's worst 0.963% (functional, VDD); sign-off reads 1.25% at the top and 0.235% in the lane at the workload.
+The 16 lockup latches borrow at most 1,412.1 ps at SS and keep at least 1,062.7 ps of window (runs/release_1_2_paths_top.rst, runs/release_1_2_paths_lane.rst).
+The picture runs/top_release_1_2.png is drawn from this run's routed top.
+
+Port views
+==========
+
+``make port-paths`` now judges each lane pin by the view's own error.
+On the worst path through the pin, an input is read at the required time of the top's pin that drives it, and an output at the arrival at the first top pin that it reaches, in both sessions; a pin group fails where an error is below -5 ps, time that the view gives away.
+The worst slack of each group, which the report judged by before, also holds the top's port budgets: they count from the mean clock arrival over the registers that each session sees, and flat timing counts the lanes' registers into that mean, which moved the budgets of the node and code ports by 28.7 ps at FF on the path read in full (run port-views-b, hold at lane 0's ``code_data[13]``: the reference register's clock arrives 151.9 ps after the edge in the top alone and 180.6 ps in flat timing).
+The fault target now asks that 10 fF more on ``node_data[0]`` in the lane's SPEF grow the view error at that pin by more than 5 ps on every lane; on the build of release-1.2-b it grows from -14.2, -9.5 and -5.9 ps to -85.0, -80.6 and -42.7 ps.
+
+The three readings below ran on the build of trial lane3l-hold, whose netlists, SPEF and views equal those of release-1.2-b (the figures of both are equal), and the fourth on the build of release-1.2-b itself.
+
+.. list-table:: Worst view error at a lane pin (ps), setup at SS and hold at FF
+   :header-rows: 1
+
+   * - run
+     - views
+     - setup
+     - hold
+     - failing groups of 48
+   * - port-views-a (release-1.2-b's build)
+     - as released
+     - -56.5 (lane 2, ``core_rst_n``)
+     - -20.5 (lane 1, ``core_rst_n``)
+     - 38
+   * - port-views-b, ``PORT_NO_DERATE=1``
+     - as released
+     - -33.8 (lane 0, ``cfg_wdata[12]``)
+     - -8.2 (lane 2, ``node_valid``)
+     - 21
+   * - port-views-c
+     - checks found again (``flow/scripts/view_checks.tcl``)
+     - -3.7 (lane 2, ``sts_error``)
+     - -2.8 (lane 2, ``node_data[15]``)
+     - 0
+   * - port-views-2l (release-1.2-b-two-lane's build)
+     - as released
+     - -94.5 (lane 1, ``core_rst_n``)
+     - -16.4 (lane 0, ``core_rst_n``)
+     - 26 of 32
+
+OpenSTA's ``write_timing_model`` writes the lane's views, and its source shows three causes, each seen in the readings above:
+
+* It sets the derates aside, so the check arcs at the lane's inputs hold no on-chip variation, while flat timing derates every cell and net inside the lane. Setting the derates aside in both sessions (port-views-b) takes the worst setup error at ``core_rst_n``, which fans out to every register of the lane, from -56.5 to -16.2 ps, and that of the node inputs from -25.0 ps (``node_valid``) to -0.2 ps.
+* It finds each check at the slews that its session gives the ports, none by default (the views' constraints leave the driving cell out, since it would enter every arc): a clock pin at 0 ps, where the top's trunks give 25 to 47 ps at SS, and a data pin at 0 ps, where the top's bus nets give up to 222 ps. The checks are scalars, with no slew index.
+* Its clock-to-output arcs take the latest arrival at each output and serve the earliest too, so hold at the lane's outputs reads up to 5.6 ps better than flat timing (``code_valid``), and more once the clock pins are given their slew.
+
+``flow/scripts/view_checks.tcl`` finds every check again as ``write_timing_model`` does, from an input delay of 0 on the pin to every register it reaches, but with the derates of the lane's ports.sdc and at slews from ranges that the top is held to: setup at the largest data slew (160 ps) and the smallest clock slew, hold at the smallest data slew (5 ps) and the largest clock slew, the clock ranges holding the slews measured at the lane pins of trial lane3l-hold's top (``LANE_VIEW_CLOCK_SLEW``, ``LANE_VIEW_INPUT_SLEW``).
+The largest data slew becomes each timed data pin's ``max_transition`` in the view, so that the top's repair and sign-off keep it, and ``make port-paths`` checks the slews at the lane pins against the ranges.
+The fast view's clock-to-output arcs are moved to the earliest arrival from the lane's registers; the view then serves setup at FF with that arrival too, which the setup slack at FF allows (+284.0 ps flat, func).
+With those views on the same top (port-views-c, the views written again from the lane's routed database, the top unchanged) every view error lies within -3.7 ps.
+
+Trial lane3l-views
+==================
+
+Trial lane3l-views set both options, wrote the lane's views again from the routed lane of release-1.2-b, built the top from synthesis with them (6 threads), signed it off without the release bars, and ran flat timing, the clock report, the hold report and the port-path report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.2-b
+     - lane3l-views
+   * - top sign-off setup (func, SS) / hold (capture, FF) (ps)
+     - +85.2 / +14.6
+     - +19.9 / +12.7
+   * - top cell area (um2), excepted endpoints
+     - 235.92, 394
+     - 244.91, 412
+   * - flat setup at SS / hold at FF (ps)
+     - +16.9 / +8.0
+     - +16.8 / +4.3
+   * - hold cells of the block
+     - 6,027, 3.20%
+     - 6,095, 3.24% (539 at the top)
+   * - lane pins within, SS / TT / FF (ps)
+     - 13.2 / 10.1 / 12.5
+     - 17.4 / 14.3 / 13.9
+   * - worst view error, setup / hold (ps)
+     - -56.5 / -20.5
+     - -4.3 / -2.9
+
+The top's sign-off now reads the lane's ports as flat timing does, and its setup falls to +19.9 ps, at the node inputs that the views now time at the 160 ps slew limit.
+The port-path report passes every view error and every slew range but one: at FF the least slew on a timed data pin is 4.5 ps (lane 0, ``node_data[29]``), under the view's 5 ps, so the hold checks there rest on a slew 0.5 ps above the pin's.
+Flat hold at FF falls to +4.3 ps, under the +5 ps margin, on the path that release-1.2-b reads at +8.0 ps: the rebuilt top starts lane 2's ``array_clk`` tree 13.4 ps after its ``core_clk`` tree at FF, against 9.7 ps, and the matching of lane pins can mend no more, since that lane's ``core_clk`` trunk reads 143.3 ps at SS against the budget and its ``array_clk`` trunk is SLVT throughout.
+The options are committed off (``flow/oce_lane_3l/config.mk``), and release 1.2 keeps the views of ``write_timing_model``; the lane pins of a top built with the corrected views, and the least data slew, are what is left to solve before they can be released.
+

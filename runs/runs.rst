@@ -638,5 +638,109 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - 204.6
      - 
      - 
+   * - :doc:`release-1.2-b <release_1_2>`
+     - ``oce_lane_3l``
+     - c380082
+     - 133.38 x 58.86
+     - release run (22c94af), sign-off
+     - +16.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,617.9
+     - 25,696
+     - 
+   * - :doc:`release-1.2-b <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - release run (22c94af), sign-off, flat timing; release 1.2
+     - +16.9 (flat)
+     - 0
+     - +8.0 (flat)
+     - 0
+     - 0
+     - 235.9
+     - 2,149
+     - 
+   * - :doc:`release-1.2-b-two-lane <release_1_2>`
+     - ``helmond_oce``
+     - 373a0ca
+     - 117.18 x 163.08
+     - release run (22c94af), sign-off, both levels
+     - 0.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 204.6
+     - 
+     - 
+   * - :doc:`port-views-a <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - port-path report on the build of release-1.2-b; worst view error at a pin
+     - -56.5 (view)
+     - 
+     - -20.5 (view)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`port-views-b <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - port-path report, derates set aside (build of lane3l-hold)
+     - -33.8 (view)
+     - 
+     - -8.2 (view)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`port-views-c <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - port-path report, lane views with checks found again, top unchanged (build of lane3l-hold)
+     - -3.7 (view)
+     - 
+     - -2.8 (view)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`port-views-2l <release_1_2>`
+     - ``helmond_oce``
+     - 373a0ca
+     - 117.18 x 163.08
+     - port-path report on the build of release-1.2-b-two-lane
+     - -94.5 (view)
+     - 
+     - -16.4 (view)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`lane3l-views <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - lane views with checks found again, top again from synthesis (trial), sign-off, flat timing
+     - +16.8 (flat)
+     - 0
+     - +4.3 (flat)
+     - 0
+     - 0
+     - 244.9
+     - 
+     - 
 
 Hold of the placed runs is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.
