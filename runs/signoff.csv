@@ -29,20 +29,20 @@ helmond_oce_3l,bench_slice_gap_cycles,259
 helmond_oce_3l,bench_sweep_cycles,265
 helmond_oce_3l,bench_workload_end_ns,51839.8
 helmond_oce_3l,bench_workload_start_ns,4936.26
-helmond_oce_3l,cell_area_um2,235.919
+helmond_oce_3l,cell_area_um2,244.769
 helmond_oce_3l,core_area_um2,27597
 helmond_oce_3l,die_area_um2,28329.5
 helmond_oce_3l,die_aspect,1.39394
-helmond_oce_3l,excepted_endpoints,394
+helmond_oce_3l,excepted_endpoints,404
 helmond_oce_3l,exceptions,12
-helmond_oce_3l,hold_slack_ns,0.014604
+helmond_oce_3l,hold_slack_ns,0.015173
 helmond_oce_3l,max_delays_ns,1.1765
 helmond_oce_3l,period_ns,1.1765
-helmond_oce_3l,power_mw,82.723
+helmond_oce_3l,power_mw,82.7439
 helmond_oce_3l,setup_slack_ns,0
 helmond_oce_3l,synth_cells,1001
 helmond_oce_3l,timed_endpoints,2896
-helmond_oce_3l,wire_length_um,35459.2
+helmond_oce_3l,wire_length_um,36124.7
 oce_lane,bench_bins_per_node,7.701
 oce_lane,bench_cycles,49738
 oce_lane,bench_flush_cycles,145
@@ -72,15 +72,15 @@ oce_lane_3l,bench_slice_gap_cycles,259
 oce_lane_3l,bench_sweep_cycles,265
 oce_lane_3l,bench_workload_end_ns,51839.8
 oce_lane_3l,bench_workload_start_ns,4936.26
-oce_lane_3l,cell_area_um2,3617.85
+oce_lane_3l,cell_area_um2,3629.88
 oce_lane_3l,core_area_um2,7778.72
 oce_lane_3l,die_area_um2,7850.75
 oce_lane_3l,excepted_endpoints,0
 oce_lane_3l,exceptions,2
-oce_lane_3l,hold_slack_ns,0.008718
+oce_lane_3l,hold_slack_ns,0.008459
 oce_lane_3l,period_ns,1.1765
-oce_lane_3l,power_mw,27.3891
-oce_lane_3l,setup_slack_ns,0.016786
+oce_lane_3l,power_mw,27.3904
+oce_lane_3l,setup_slack_ns,0.020897
 oce_lane_3l,synth_cells,23744
 oce_lane_3l,timed_endpoints,30928
-oce_lane_3l,wire_length_um,103774
+oce_lane_3l,wire_length_um,104017

@@ -1,19 +1,18 @@
 # The laser table and the output FIFO take the same core_clk on a pin of their own. Once the
 # tree is built, that pin is a clock of its own, so that hold between the two is repaired with
-# 12 ps more for the top's two trunks. In the two-lane block, with the pins matched, paths from
-# core_clk registers to the packer lost 15 ps from lane to flat timing (runs lane-close and
-# top-close-4), and 5 ps more served there. The derivative's longer trunks leave lane 0's pins
-# 6 ps off their aim after routing (run release-1.2), which a lane-wide hold margin of 20.2 ps
-# covered at 4.87% of the block's area in hold cells; 7 ps more between the pins alone holds
-# flat timing at +8.0 ps with 3.20% (trial lane3l-hold). Synthesis and placement see one
-# clock, as before.
+# room for the top. Flat timing reads the paths from core_clk registers to the packer's
+# array_clk registers worse than the lane alone by the two pins' mismatch after matching, up to
+# 13.4 ps at FF (trial lane3l-views), and by the derates on the two trunks, where the launch
+# takes the early arrival and the capture the late one, 12.3 ps at FF less 2.4 ps of common
+# path (trial lane3l-views-b, +2.5 ps flat with 27 ps here). 36 ps covers both above the usual
+# 10 ps. Synthesis and placement see one clock, as before.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   create_clock -name core_clk -period 1176.5 [get_ports core_clk]
   create_clock -name array_clk -period 1176.5 [get_ports array_clk]
   set_clock_uncertainty -setup 35 [get_clocks {core_clk array_clk}]
   set_clock_uncertainty -hold 10 [get_clocks {core_clk array_clk}]
-  set_clock_uncertainty -hold 22 -from [get_clocks core_clk] -to [get_clocks array_clk]
-  set_clock_uncertainty -hold 22 -from [get_clocks array_clk] -to [get_clocks core_clk]
+  set_clock_uncertainty -hold 36 -from [get_clocks core_clk] -to [get_clocks array_clk]
+  set_clock_uncertainty -hold 36 -from [get_clocks array_clk] -to [get_clocks core_clk]
 } else {
   create_clock -name core_clk -period 1176.5 [get_ports {core_clk array_clk}]
   set_clock_uncertainty -setup 35 [get_clocks core_clk]
