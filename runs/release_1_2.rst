@@ -381,3 +381,54 @@ The port-path report passes every view error and every slew range but one: at FF
 Flat hold at FF falls to +4.3 ps, under the +5 ps margin, on the path that release-1.2-b reads at +8.0 ps: the rebuilt top starts lane 2's ``array_clk`` tree 13.4 ps after its ``core_clk`` tree at FF, against 9.7 ps, and the matching of lane pins can mend no more, since that lane's ``core_clk`` trunk reads 143.3 ps at SS against the budget and its ``array_clk`` trunk is SLVT throughout.
 The options are committed off (``flow/oce_lane_3l/config.mk``), and release 1.2 keeps the views of ``write_timing_model``; the lane pins of a top built with the corrected views, and the least data slew, are what is left to solve before they can be released.
 
+
+Trials lane3l-views-b and lane3l-views-c
+========================================
+
+Both trials built both levels of the derivative from synthesis in clean checkouts, at 8 threads, with the corrected views on (the smallest data slew set to 3 ps, under the 4.5 ps read in trial lane3l-views), signed both off with ``--record``, and ran flat timing, the clock report, the lane clocks, the hold report and the power report.
+They differ only in the hold uncertainty that the lane's flow SDC gives the paths between its two clock pins: 27 ps in lane3l-views-b and 36 ps in lane3l-views-c, against 22 ps in release-1.2-b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.2-b
+     - lane3l-views-b
+     - lane3l-views-c
+   * - lane sign-off setup at SS / hold at FF (ps)
+     - +16.8 / +8.7
+     - +25.1 / +8.5
+     - +20.9 / +8.5
+   * - top sign-off setup (func, SS) / hold (capture, FF) (ps)
+     - +85.2 / +14.6
+     - +16.1 / +10.4
+     - +24.6 / +15.2
+   * - flat setup at SS / hold at FF (ps)
+     - +16.9 / +8.0
+     - +25.1 / +2.5
+     - +21.1 / +8.4
+   * - hold cells of the block
+     - 6,027, 3.20%
+     - 6,225, 3.30%
+     - 6,692, 3.54%
+   * - hold cells a lane / at the top
+     - 1,852 / 471
+     - 1,902 / 519
+     - 2,050 / 542
+   * - lane pins within, SS / TT / FF (ps)
+     - 13.2 / 10.1 / 12.5
+     - 6.4 / 12.7 / 17.7
+     - 12.9 / 12.8 / 15.7
+   * - core_clk insertion at SS (ps), lane trees at SS (ps)
+     - 309.6, 164.9 to 178.9
+     - 327.6, 164.9 to 183.2
+     - 319.9, 164.8 to 183.2
+
+In lane3l-views-b flat hold at FF falls to +2.5 ps, on a path inside lane 1 from ``u_coder/low[30]`` (``core_clk``) to the data input of ``u_packer/items/storage[1].item[6]``, behind a clock gate on ``array_clk``.
+The lane alone reads that path at +21.8 ps at FF.
+Read at the lane pins in the top's own session at FF, lane 1's ``core_clk`` pin arrives at 76.1 to 88.3 ps and its ``array_clk`` pin at 83.4 to 95.7 ps, early to late under the derates, so the pins' mismatch of 7.3 ps, as the matching of lane pins reads it midway, grows to 19.6 ps for hold, where the launch takes the early arrival and the capture the late one, less 2.4 ps of common path.
+The lane's extra hold uncertainty between its pins has to cover both parts, up to 13.4 ps of mismatch (trial lane3l-views) and 12.3 ps of derates at FF, while the routed lane also gives back part of its 14.2 ps repair margin on some of these paths (the path above reads 4.8 ps against the flow SDC's 27 ps).
+Lane3l-views-c therefore raises the uncertainty to 36 ps, the usual 10 ps plus those two parts.
+It costs 148 hold cells a lane, the block's hold cells rise to 3.54% against the 4.0% target, and flat hold at FF is +8.4 ps, now on a path inside lane 2 between two ``core_clk`` registers of the angular unit that the lane alone reads at +8.5 ps.
+The port-path report on lane3l-views-c's build is in the section on run release-1.2-c.
+Commit ``6595bb0`` holds the settings of lane3l-views-c and its recorded figures.

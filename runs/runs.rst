@@ -742,5 +742,31 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - 244.9
      - 
      - 
+   * - :doc:`lane3l-views-b <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - lane views with checks found again, 27 ps of hold uncertainty between the lane's pins, both levels from synthesis (trial), sign-off, flat timing
+     - +25.1 (flat)
+     - 0
+     - +2.5 (flat)
+     - 0
+     - 0
+     - 245.1
+     - 2,249
+     - 
+   * - :doc:`lane3l-views-c <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - as lane3l-views-b with 36 ps between the lane's pins (trial), sign-off with ``--record``, flat timing
+     - +21.1 (flat)
+     - 0
+     - +8.4 (flat)
+     - 0
+     - 0
+     - 244.8
+     - 2,269
+     - 
 
 Hold of the placed runs is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.
