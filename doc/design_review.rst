@@ -248,14 +248,14 @@ Bench runs are named by their ``+test`` argument.
      - Some lane pins of release 1.1 lead to about 10 fF of wire inside the lane before the first buffer, which the lane's Liberty view does not show, and the top needed delay-cell rules at the lane pins to work round it.
      - minor
      - In the derivative's lane every port buffer is placed at its pin and held there, and each chain enters through a buffer at its ``scan_in`` pin.
-     - ``make port-paths-3l`` and ``make port-paths`` (runs/port_paths_3l.rst, runs/port_paths_2l.rst): the largest data port net is 0.78 fF in the derivative's lane against 7.5 fF in release 1.1's. The report now judges each pin by the view's own error, and the views of release 1.2 still give away up to 56.5 ps for setup at SS and 20.5 ps for hold at FF (runs port-views-a, port-views-2l), a known miss: OpenSTA's ``write_timing_model`` sets the derates aside, finds scalar checks at ideal pin slews, and gives outputs their latest arrival for hold. ``flow/scripts/view_checks.tcl`` finds the checks again, and its views read within 3.7 ps (run port-views-c); a top built with them missed flat hold at FF (+4.3 ps, trial lane3l-views), so they are committed off
+     - ``make port-paths-3l`` and ``make port-paths`` (runs/port_paths_3l.rst, runs/port_paths_2l.rst): the largest wire on a data port net of the derivative's lane is 0.40 fF (``cfg_wdata[17]``, 0.70 fF with its pins, run release-1.2-c) against 7.54 fF in release 1.1's. The report judges each pin by the view's own error. Views that OpenSTA's ``write_timing_model`` writes alone set the derates aside, find scalar checks at ideal pin slews and give outputs their latest arrival for hold, and gave away up to 56.5 ps for setup at SS and 20.5 ps for hold at FF (run port-views-a, build of ``22c94af``). The derivative's views have their checks found again by ``flow/scripts/view_checks.tcl`` and read every pin within 3.3 ps (run release-1.2-c); the lane's hold uncertainty between its clock pins, 36 ps, keeps flat hold at FF at +8.4 ps with them (trials lane3l-views to lane3l-views-c). The two-lane block keeps its views as released, up to 94.5 and 16.4 ps off (run port-views-2l), a known miss
    * - DR-47
      - The top of release 1.1 held 312 hold cells, 9.2% of its own cell area, with no breakdown by cause.
      - minor
      - ``make hold-report`` gives the hold cells by level and by class. In release 1.1, 117 of the top's 123 other cells sit on the AHB-Lite inputs into the bus registers, which the specification's minimum input delay of 0 ps requires, and 99 at the lanes' data inputs.
-     - runs/hold_release_1_1.rst (run release-1.1-check) and runs/hold_release_1_2.rst (run release-1.2-b): the block holds 6,027 hold cells, 3.20% of its cell area against the 4.0% aimed at, 1,466 of each lane's 1,852 on scan connections; the derivative's top holds 471 (12.1% of its own area), 314 of them at lane data inputs and 118 other. Run release-1.2 was at 4.87% with the lane's repair aimed at 20.2 ps everywhere; the lane now aims at 14.2 ps and gives the paths between its two clock pins their own hold uncertainty (run record release-1.2)
+     - runs/hold_release_1_1.rst (run release-1.1-check) and runs/hold_release_1_2.rst (run release-1.2-c): the block holds 6,692 hold cells, 3.54% of its cell area against the 4.0% aimed at, 1,623 of each lane's 2,050 on scan connections; the derivative's top holds 542 (13.4% of its own area), 373 of them at lane data inputs and 125 other. Run release-1.2 was at 4.87% with the lane's repair aimed at 20.2 ps everywhere; the lane now aims at 14.2 ps and gives the paths between its two clock pins their own hold uncertainty (run record release-1.2)
    * - DR-48
      - Release 1.1 had not been built from a clean checkout of its record commit, and DRC draws had left 8 lane and 94 top windows of its GDS unchecked.
      - minor
      - A clean checkout of ``ea08644`` was built through ``make release``, and ``make drc-coverage`` runs further seeds on its GDS.
-     - run release-1.1-check: all figures equal to release 1.1's; DRC coverage of the lane stopped at 83 of 88 windows after seed 25 (five never drawn, listed there); the top's draws in run record release-1.2
+     - run release-1.1-check: all figures equal to release 1.1's; DRC coverage of the lane stopped at 83 of 88 windows after seed 25 (five never drawn, listed there); the top's draws covered all 204 windows after seed 41 with no violation (run record release-1.2, runs/drc_coverage_top_1_2.rst)

@@ -675,9 +675,9 @@ The lane pins are matched after routing as in the two-lane block, with ``array_c
 Each pin counts what the clock report reads beyond it inside the lane, 4.5 ps behind ``array_clk`` and 6.5 ps behind ``core_clk``, whose net also leads to a delay buffer of the lane's tree 19 um inside.
 The tree stage balances the near lanes' trunks to the latest pin with delay stages on placement estimates, and routing takes 12 to 25 ps from the long trunks but nothing from the stages, so after routing the near lanes' pins come late.
 The matching therefore ranks each threshold swap by the lanes' miss at FF plus ten times the excess of the later pin over the limit, so that a late pin is sped up before the other is slowed (run record release-1.2).
-Flat timing reads hold inside a lane up to 7 ps worse than the lane alone, on the paths from ``core_clk`` registers to the packer's ``array_clk`` registers.
-The derivative's lane repairs hold to 14.2 ps, as the two-lane lane does, and its flow SDC gives the paths between its two clock pins a hold uncertainty of 22 ps instead of 15 ps; a repair to 20.2 ps everywhere put most of its cells on scan connections, where the pins' mismatch does not reach (run record release-1.2, trial lane3l-hold).
+Flat timing reads the paths from ``core_clk`` registers to the packer's ``array_clk`` registers inside a lane worse than the lane alone, by the mismatch of the lane's two pins that the matching leaves (up to 13.4 ps at FF) and by the derates on the two trunks, since the launch takes the early arrival and the capture the late one (12.3 ps at FF, less 2.4 ps of common path).
+The derivative's lane repairs hold to 14.2 ps, as the two-lane lane does, and its flow SDC gives the paths between its two clock pins a hold uncertainty of 36 ps, the usual 10 ps and both of those parts; a repair to 20.2 ps everywhere put most of its cells on scan connections, where the pins' mismatch does not reach (run record release-1.2, trials lane3l-hold and lane3l-views-c).
 
 The lane's views come from OpenSTA's ``write_timing_model``, which sets the derates aside, finds each check as a scalar at the slews of its session (none at the ports), and gives each output its latest arrival for hold too.
 ``flow/scripts/view_checks.tcl`` finds the checks again with the derates of the lane's ports.sdc, setup at the largest data slew and smallest clock slew and hold the other way round, writes the largest data slew as each timed data pin's ``max_transition``, and moves the fast view's clock-to-output arcs to the earliest arrival (``LANE_VIEW_CLOCK_SLEW``, ``LANE_VIEW_INPUT_SLEW``).
-Those views read every lane pin within 5 ps of flat timing, but the top rebuilt with them missed flat hold at FF, and the options are off in release 1.2 (run record release-1.2, section Trial lane3l-views).
+The clock ranges hold the slews that the top's trunks give the lane pins, and the smallest data slew, 3 ps, lies below the 4.4 ps read at a node pin at FF. With those views every lane pin reads within 3.3 ps of flat timing (run record release-1.2, run release-1.2-c).

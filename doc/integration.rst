@@ -362,6 +362,8 @@ Its ports are those of ``helmond_oce`` with three lanes (``node_data`` of 192 bi
 It holds three instances of a lane cell named ``oce_lane``, like the two-lane block, but the derivative's cell is 133.38 x 58.86 um, with its own pins, grid and chains.
 Its LEF, GDS and Liberty views differ from the two-lane block's cell of the same name, so the two cells must never meet in one library, and the derivative's hand-off set is built apart, in ``build_3l/handoff``.
 The release run builds that set (``make handoff-3l``) and reads each view back: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode, the scan chain definition and the IR results of both workloads.
-The lane's Liberty views read the paths across the lane's ports better than flat timing does, by up to 56.5 ps of setup at SS and 20.5 ps of hold at FF at a lane pin (``make port-paths-3l``, run port-views-a), so the block's own timing at the lane boundary is to be taken from flat timing.
 OpenSTA's ``write_timing_model``, which writes every Liberty view of this project, sets the derates aside, finds each check as a scalar at the slews that its session gives the ports (none, since the views' constraints leave the driving cell out), and gives each output its latest arrival for hold too.
+The derivative's lane views have their checks found again with the derates and at the slew ranges of the lane pins, and their outputs at FF take the earliest arrival (``flow/scripts/view_checks.tcl``), so they read every lane pin within 3.3 ps of flat timing (``make port-paths-3l``, run release-1.2-c); written by ``write_timing_model`` alone they read up to 56.5 ps of setup and 20.5 ps of hold better (run port-views-a).
+Each data pin of those views carries a ``max_transition`` of 160 ps, the largest slew at which their setup checks hold.
+The two-lane block's lane views are written by ``write_timing_model`` alone, and read up to 94.5 ps of setup and 16.4 ps of hold better than flat timing (run port-views-2l), so that block's timing at the lane boundary is to be taken from flat timing.
 The block's own views in the hand-off set come from the same command, so an integrator should expect the same kinds of error at the block's ports, and should time the block's boundary flat or with margins of that size (Helmond-OCE run record release-1.2, section Port views).

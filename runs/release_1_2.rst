@@ -4,8 +4,8 @@ release-1.2
 
 Release 1.2 builds the three-lane derivative, ``oce_lane_3l`` and ``helmond_oce_3l``, from a clean checkout with the release bars, and runs the two-lane release again on the same commit.
 Each release run below cloned its commit into a new folder, linked its build folder to an empty one, and ran once: ``make release-3l NUM_CORES=8`` for the derivative and ``make release NUM_CORES=6`` for the two-lane block, side by side on the 15 cores of the machine.
-Release 1.2 is the build of commit ``22c94af`` (runs release-1.2-b and release-1.2-b-two-lane), which meets every target of the derivative.
-The first release build, of commit ``21c65d5`` (run release-1.2), missed two of them and is superseded; its record stays below.
+Release 1.2 is the build of commit ``6595bb0`` (runs release-1.2-c and release-1.2-c-two-lane), which meets every target of the derivative with lane views that read the lane ports as flat timing does.
+The builds of ``21c65d5`` (run release-1.2), which missed two targets, and of ``22c94af`` (run release-1.2-b), whose lane views misread the ports, are superseded; their records stay below.
 
 Run release-1.2-a
 =================
@@ -251,11 +251,18 @@ Each seed draws sign-off's 41 windows of the top anew, and the windows covered c
      - 112, 120, 130, 144, 151
    * - 10 to 14
      - 159, 164, 167, 174, 177
+   * - 15 to 20
+     - 180, 185, 186, 187, 189, 189
+   * - 21 to 30
+     - 191, 193, 193, 195, 196, 198, 198, 199, 199, 200
+   * - 31 to 41
+     - 201, 201, 201, 202, 202, 202, 202, 202, 203, 203, 204
 
 No draw found a violation.
-The loop was stopped after seed 14, with 27 windows never drawn and still adding three to seven windows a seed, so it had not reached its end of ten seeds without a new window.
-The map of the windows and the list of those never drawn are in runs/drc_coverage_top_1_2.rst (``scripts/drc_coverage.py``), and those 27 windows are not checked by any deck.
-The seeds took 447 to 1,758 s each, the longer ones while the release runs loaded the machine.
+The loop was first stopped after seed 14, with 27 windows never drawn.
+It was started again from seed 15 with ``DRC_FROM=15``, reading seeds 1 to 14 from their reports, and ran at the lowest priority beside the trials and release runs below; it stopped by itself after seed 41, when every one of the 204 windows had been drawn, before any run of ten seeds without a new window.
+The table and map are in runs/drc_coverage_top_1_2.rst (``scripts/drc_coverage.py``).
+The seeds took 447 to 1,758 s each, the longer ones while other runs loaded the machine, 16,425 s in all.
 
 Run release-1.2-b
 =================
@@ -432,3 +439,46 @@ Lane3l-views-c therefore raises the uncertainty to 36 ps, the usual 10 ps plus t
 It costs 148 hold cells a lane, the block's hold cells rise to 3.54% against the 4.0% target, and flat hold at FF is +8.4 ps, now on a path inside lane 2 between two ``core_clk`` registers of the angular unit that the lane alone reads at +8.5 ps.
 The port-path report on lane3l-views-c's build is in the section on run release-1.2-c.
 Commit ``6595bb0`` holds the settings of lane3l-views-c and its recorded figures.
+
+Run release-1.2-c
+=================
+
+Commit ``6595bb0`` holds the settings of trial lane3l-views-c and the figures recorded from its build.
+The derivative's run (release-1.2-c) took 110 minutes and the two-lane run (release-1.2-c-two-lane) 91, side by side with the DRC coverage loop above at the lowest priority, and both ended with exit status 0: every sign-off passed with the release bars, every own check and fault target passed, and both hand-off sets were built and read back.
+
+.. code-block:: text
+
+   SIGNOFF PASS oce_lane_3l: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS helmond_oce_3l: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   SIGNOFF PASS oce_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS helmond_oce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The derivative's figures equal those of trial lane3l-views-c, which ran at the same 8 threads, and its hold and power reports are the same files; the two-lane figures equal release 1.1's.
+Flat timing and the clock report:
+
+.. code-block:: text
+
+   PASS setup func SS: worst 21.1 ps over 27034 endpoints, 0 failing
+   PASS hold func FF: worst 8.4 ps over 26886 endpoints, 0 failing
+   PASS hold shift FF: worst 8.4 ps over 26958 endpoints, 0 failing
+   PASS hold capture FF: worst 8.4 ps over 40089 endpoints, 0 failing
+   PASS insertion core_clk func SS: 319.9 ps, limit 350
+   PASS skew core_clk func SS: 44.1 ps over 12811 sinks, limit 80
+   PASS lane pins core_clk func SS: 12.9 ps over 6 pins, u_block/g_lane[2].u_lane/array_clk first, u_block/g_lane[2].u_lane/core_clk last, limit 30
+   PASS trunk core_clk u_block/g_lane[2].u_lane/core_clk SS: 144.1 ps, limit 145
+   PASS lane tree core_clk u_block/g_lane[2].u_lane/array_clk SS: 183.2 ps over 1376 sinks, limit 185
+
+Insertion is 319.9, 244.9 and 207.7 ps at SS, TT and FF, skew 44.1, 38.2 and 41.0 ps, lane pins within 12.9, 12.8 and 15.7 ps, trunks 131.2 to 144.1 ps and lane trees 164.8 to 183.2 ps at SS, and the shift clocks' skew at most 38.7 ps.
+Sign-off reads the lane at +20.9 ps of setup (func, SS, from ``u_lane_regs/request_addr[7]`` to ``u_angular/pair_odd[12]``) and +8.5 ps of hold (FF), and the top at +24.6 ps of setup (func, SS, at lane 2's ``node_valid``) and +15.2 ps of hold (capture, FF).
+The worst flat hold path at FF runs inside lane 2 between two ``core_clk`` registers of the angular unit, which the lane alone reads at +8.5 ps.
+
+The hold report (runs/hold_release_1_2.rst) gives 6,692 hold cells, 394.5 um2 and 3.54% of the block's cell area: 2,050 a lane (1,623 on scan connections, 221 at lane data inputs, 206 other) and 542 at the top (44, 373 and 125).
+The power report (runs/power_release_1_2.rst) gives 79,960 standard cells and 11,134.4 um2 for the block, 4.3% SLVT, and standard-cell leakage at SS of 261.1 uW a lane, 30.7 uW at the top and 814.1 uW for the block; sign-off's power at TT is 82.74 mW.
+At 1.25 times both workloads the top's share is at most 0.819% (functional, VDD) and 0.455% in shift, the lane's at most 0.146% (functional) and 0.312% (shift, VSS), and the block's worst 0.963% (functional, VDD); sign-off reads 1.25% at the top and 0.235% in the lane at the workload.
+The 16 lockup latches borrow at most 1,406.0 ps at SS and keep at least 1,065.7 ps of window (runs/release_1_2_paths_top.rst, runs/release_1_2_paths_lane.rst).
+
+``make port-paths-3l`` on this build (runs/port_paths_3l.rst) passes every pin group: the worst view error is -3.3 ps for setup (``sts_rdata[11]``) and -2.1 ps for hold (``node_data[54]``), the clock pins see 24.8 to 45.5 ps at SS and 21.1 to 42.3 ps at FF, inside the views' ranges, and the data pins 4.4 to 126.6 ps, inside 3 to 160 ps.
+The largest wire on a lane data port net is 0.40 fF (``cfg_wdata[17]``).
+``make port-paths`` on the two-lane build fails as before, with the views of release 1.1 (-94.5 ps setup and -16.4 ps hold at ``core_rst_n``), and its report equals runs/port_paths_2l.rst byte for byte.
+The picture runs/top_release_1_2.png is drawn from this run's routed top.

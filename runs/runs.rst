@@ -655,7 +655,7 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - ``helmond_oce_3l``
      - c380082
      - 142.56 x 198.72
-     - release run (22c94af), sign-off, flat timing; release 1.2
+     - release run (22c94af), sign-off, flat timing; superseded by release-1.2-c
      - +16.9 (flat)
      - 0
      - +8.0 (flat)
@@ -767,6 +767,58 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - 0
      - 244.8
      - 2,269
+     - 
+   * - :doc:`release-1.2-c <release_1_2>`
+     - ``oce_lane_3l``
+     - c380082
+     - 133.38 x 58.86
+     - release run (6595bb0), sign-off
+     - +20.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3,629.9
+     - 25,897
+     - 
+   * - :doc:`release-1.2-c <release_1_2>`
+     - ``helmond_oce_3l``
+     - c380082
+     - 142.56 x 198.72
+     - release run (6595bb0), sign-off, flat timing; release 1.2
+     - +21.1 (flat)
+     - 0
+     - +8.4 (flat)
+     - 0
+     - 0
+     - 244.8
+     - 2,269
+     - 
+   * - :doc:`release-1.2-c-two-lane <release_1_2>`
+     - ``helmond_oce``
+     - 373a0ca
+     - 117.18 x 163.08
+     - release run (6595bb0), sign-off, both levels
+     - 0.0
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 204.6
+     - 
+     - 
+   * - :doc:`drc-coverage-top <release_1_2>`
+     - ``helmond_oce``
+     - 373a0ca
+     - 117.18 x 163.08
+     - DRC seeds 15 to 41 on the GDS of release-1.2-a-two-lane: 204 of 204 windows drawn, no violation
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
      - 
 
 Hold of the placed runs is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.
