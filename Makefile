@@ -23,6 +23,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # twice, and the two runs overwrite each other's files.
 orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
+	OCE_SOURCE=$(abspath $(BUILD))/src \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(abspath $(BUILD))/$(1) \
 	FLOW_VARIANT=$(VARIANT) \
@@ -49,17 +50,33 @@ rtl_checks = --only lock,design,bench,mutants,coverage
 signoff = signoff run signoff/$(1).toml -D build=$(BUILD) $(2) --out $(BUILD)/signoff/$(3) 2>&1 | tee $(BUILD)/signoff/$(3).log && \
 	grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' $(BUILD)/signoff/$(3).log
 
-.PHONY: synth-lane floorplan-lane place-lane views-lane check-place-lane check-place-fault
+.PHONY: sources synth-lane floorplan-lane place-lane views-lane check-place-lane check-place-fault
 .PHONY: cts-lane route-lane final-lane signoff-lane
 .PHONY: report-lane check-floorplan-lane check-floorplan-fault check-final-lane check-final-fault
 .PHONY: netlist-top synth-top floorplan-top place-top report-top check-place-top check-floorplan-top
 .PHONY: cts-top route-top final-top signoff-top bump-sources
 .PHONY: lane-clocks flat-timing clock-report flat-faults flat-timing-fault clock-report-fault
 .PHONY: check-final-top scan-shift scan-shift-fault four-state four-state-fault ir-lane ir-top ir-fault signoff
-.PHONY: release ci ci-tests ci-signoff-lane ci-signoff-top ci-lane ci-top
+.PHONY: release ci ci-tests ci-signoff-lane ci-signoff-top ci-lane ci-top ci-early-lane ci-early-top
+
+# The RTL in rtl/ stays as frozen at release 1.2. Each block is built from a copy in
+# $(BUILD)/src with the patches of its later releases applied in order: ECO 1 (SLICE_BYTES and
+# the new ID) on the two-lane block only, then the reset mends on both blocks. A file of the copy
+# is written only when its content changes, so that the flow redoes only what a change reaches.
+SOURCE_PATCHES ?= eco/eco1_rtl.patch eco/eco1_bench.patch eco/eco2_reset_sync.patch eco/eco2_reset_handshake.patch
+
+sources:
+	mkdir -p $(BUILD)/src
+	copy=$$(mktemp -d -p $(BUILD) src.XXXXXX) && \
+	cp -r rtl model tb tests $$copy/ && \
+	for patch in $(SOURCE_PATCHES); do \
+	  patch -s -d $$copy -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done && \
+	rsync -r --checksum --delete $$copy/ $(BUILD)/src/ && \
+	rm -rf $$copy
 
 # lane
-synth-lane:
+synth-lane: sources
 	$(call orfs,$(LANE_LEVEL)) synth
 	cp $(call results,$(LANE_LEVEL))/1_2_yosys.v $(BUILD)/$(LANE_LEVEL)/synth.v
 
@@ -171,7 +188,7 @@ check-floorplan-fault:
 
 # top
 # The netlist alone needs no lane views, so CI can build it without placing the lane.
-netlist-top:
+netlist-top: sources
 	$(top) $(call results,$(TOP_LEVEL))/1_2_yosys.v
 	cp $(call results,$(TOP_LEVEL))/1_2_yosys.v $(BUILD)/$(TOP_LEVEL)/synth.v
 
@@ -390,33 +407,42 @@ release:
 	done; \
 	exit $$status
 
-# continuous integration, from a clean checkout
+# Continuous integration, from a clean checkout. Every level gets its function checks and its
+# early checks: each lane on its placed database, each top on its synthesized netlist.
 ci:
 	mkdir -p $(BUILD)/signoff $(BUILD_3L)/signoff
+	$(MAKE) --no-print-directory sources sources-3l
 	$(MAKE) --no-print-directory -j9 ci-tests ci-signoff-top ci-signoff-lane ci-lane ci-top \
-	  ci-signoff-top-3l ci-signoff-lane-3l ci-signoff-eco1-lane ci-signoff-eco1-top
+	  ci-signoff-top-3l ci-signoff-lane-3l ci-early-lane-3l ci-early-top-3l
 
 ci-tests:
 	python3 -m pytest -q tests
 
-ci-signoff-top:
+ci-signoff-top: sources
 	$(call signoff,$(TOP_LEVEL),$(rtl_checks),ci_top)
 
-ci-signoff-lane:
+ci-signoff-lane: sources
 	$(call signoff,$(LANE_LEVEL),$(rtl_checks),ci_lane)
+
+ci-early-lane: place-lane
+	$(call signoff,$(LANE_LEVEL),--early $(BUILD)/$(LANE_LEVEL)/placed.odb,ci_early_lane)
+
+ci-early-top: netlist-top
+	$(call signoff,$(TOP_LEVEL),--early $(BUILD)/$(TOP_LEVEL)/synth.v,ci_early_top)
 
 ci-lane: place-lane
 	$(MAKE) --no-print-directory check-place-lane
-	$(call signoff,$(LANE_LEVEL),--early $(BUILD)/$(LANE_LEVEL)/placed.odb,ci_early_lane)
+	$(MAKE) --no-print-directory ci-early-lane
 	$(MAKE) --no-print-directory check-floorplan-lane check-floorplan-fault check-place-fault
 
-ci-top: netlist-top
-	$(call signoff,$(TOP_LEVEL),--early $(BUILD)/$(TOP_LEVEL)/synth.v,ci_early_top)
+ci-top: ci-early-top
 
-# the three-lane derivative
+# the three-lane derivative, which has the reset mends but not ECO 1
+SOURCE_PATCHES_3L = eco/eco2_reset_sync.patch eco/eco2_reset_handshake.patch
+
 %-3l:
 	$(MAKE) --no-print-directory $* BUILD=$(BUILD_3L) LANE_LEVEL=oce_lane_3l TOP_LEVEL=helmond_oce_3l \
-	  FAR_LANE='u_block/g_lane[2].u_lane'
+	  FAR_LANE='u_block/g_lane[2].u_lane' SOURCE_PATCHES='$(SOURCE_PATCHES_3L)'
 
 # hand-off set and release reports
 include $(wildcard mk/*.mk)

@@ -1,31 +1,31 @@
 {
   "top": "helmond_oce_3l",
   "files": [
-    "rtl/lib/oce_clock_gate.sv",
-    "rtl/lib/oce_sram_256x32.sv",
-    "rtl/lib/oce_regfile_128x64.sv",
-    "rtl/lane/oce_queue.sv",
-    "rtl/lane/oce_prefix_adder.sv",
-    "rtl/lane/oce_carry_save_multiplier.sv",
-    "rtl/lane/oce_node_input.sv",
-    "rtl/lane/oce_prefetch.sv",
-    "rtl/lane/oce_angular.sv",
-    "rtl/lane/oce_planar.sv",
-    "rtl/lane/oce_direct.sv",
-    "rtl/lane/oce_bin_sequencer.sv",
-    "rtl/lane/oce_coder.sv",
-    "rtl/lane/oce_packer_fifo.sv",
-    "rtl/lane/oce_packer.sv",
-    "rtl/lane/oce_lane_regs.sv",
-    "rtl/lane/oce_lane.sv",
-    "rtl/lib/oce_sync2.sv",
-    "rtl/lib/oce_reset_sync.sv",
-    "rtl/lib/oce_clock_mux.sv",
-    "rtl/lib/oce_lockup_latch.sv",
-    "rtl/top/oce_ahb_slave.sv",
-    "rtl/top/oce_bridge.sv",
-    "rtl/top/helmond_oce.sv",
-    "rtl/top3l/helmond_oce_3l.sv"
+    "build_3l/src/rtl/lib/oce_clock_gate.sv",
+    "build_3l/src/rtl/lib/oce_sram_256x32.sv",
+    "build_3l/src/rtl/lib/oce_regfile_128x64.sv",
+    "build_3l/src/rtl/lane/oce_queue.sv",
+    "build_3l/src/rtl/lane/oce_prefix_adder.sv",
+    "build_3l/src/rtl/lane/oce_carry_save_multiplier.sv",
+    "build_3l/src/rtl/lane/oce_node_input.sv",
+    "build_3l/src/rtl/lane/oce_prefetch.sv",
+    "build_3l/src/rtl/lane/oce_angular.sv",
+    "build_3l/src/rtl/lane/oce_planar.sv",
+    "build_3l/src/rtl/lane/oce_direct.sv",
+    "build_3l/src/rtl/lane/oce_bin_sequencer.sv",
+    "build_3l/src/rtl/lane/oce_coder.sv",
+    "build_3l/src/rtl/lane/oce_packer_fifo.sv",
+    "build_3l/src/rtl/lane/oce_packer.sv",
+    "build_3l/src/rtl/lane/oce_lane_regs.sv",
+    "build_3l/src/rtl/lane/oce_lane.sv",
+    "build_3l/src/rtl/lib/oce_sync2.sv",
+    "build_3l/src/rtl/lib/oce_reset_sync.sv",
+    "build_3l/src/rtl/lib/oce_clock_mux.sv",
+    "build_3l/src/rtl/lib/oce_lockup_latch.sv",
+    "build_3l/src/rtl/top/oce_ahb_slave.sv",
+    "build_3l/src/rtl/top/oce_bridge.sv",
+    "build_3l/src/rtl/top/helmond_oce.sv",
+    "build_3l/src/rtl/top3l/helmond_oce_3l.sv"
   ],
   "inc": [],
   "clocks": [
@@ -70,11 +70,11 @@
   "bench": {
     "top": "helmond_oce_tb",
     "files": [
-      "tb/helmond_oce_tb.sv"
+      "build_3l/src/tb/helmond_oce_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases_3l"
+      "build_3l/src/tests/cases_3l"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -98,7 +98,7 @@
     }
   },
   "spec": "doc/specification.rst",
-  "model": "model/oce_model.py",
+  "model": "build_3l/src/model/oce_model.py",
   "macros": [
     "fakeram7_256x32",
     "fakeregfile_128x64",

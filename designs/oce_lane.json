@@ -1,23 +1,23 @@
 {
   "top": "oce_lane",
   "files": [
-    "rtl/lib/oce_clock_gate.sv",
-    "rtl/lib/oce_sram_256x32.sv",
-    "rtl/lib/oce_regfile_128x64.sv",
-    "rtl/lane/oce_queue.sv",
-    "rtl/lane/oce_prefix_adder.sv",
-    "rtl/lane/oce_carry_save_multiplier.sv",
-    "rtl/lane/oce_node_input.sv",
-    "rtl/lane/oce_prefetch.sv",
-    "rtl/lane/oce_angular.sv",
-    "rtl/lane/oce_planar.sv",
-    "rtl/lane/oce_direct.sv",
-    "rtl/lane/oce_bin_sequencer.sv",
-    "rtl/lane/oce_coder.sv",
-    "rtl/lane/oce_packer_fifo.sv",
-    "rtl/lane/oce_packer.sv",
-    "rtl/lane/oce_lane_regs.sv",
-    "rtl/lane/oce_lane.sv"
+    "build/src/rtl/lib/oce_clock_gate.sv",
+    "build/src/rtl/lib/oce_sram_256x32.sv",
+    "build/src/rtl/lib/oce_regfile_128x64.sv",
+    "build/src/rtl/lane/oce_queue.sv",
+    "build/src/rtl/lane/oce_prefix_adder.sv",
+    "build/src/rtl/lane/oce_carry_save_multiplier.sv",
+    "build/src/rtl/lane/oce_node_input.sv",
+    "build/src/rtl/lane/oce_prefetch.sv",
+    "build/src/rtl/lane/oce_angular.sv",
+    "build/src/rtl/lane/oce_planar.sv",
+    "build/src/rtl/lane/oce_direct.sv",
+    "build/src/rtl/lane/oce_bin_sequencer.sv",
+    "build/src/rtl/lane/oce_coder.sv",
+    "build/src/rtl/lane/oce_packer_fifo.sv",
+    "build/src/rtl/lane/oce_packer.sv",
+    "build/src/rtl/lane/oce_lane_regs.sv",
+    "build/src/rtl/lane/oce_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -40,18 +40,18 @@
   "bench": {
     "top": "helmond_oce_tb",
     "files": [
-      "rtl/lib/oce_sync2.sv",
-      "rtl/lib/oce_reset_sync.sv",
-      "rtl/lib/oce_clock_mux.sv",
-      "rtl/lib/oce_lockup_latch.sv",
-      "rtl/top/oce_ahb_slave.sv",
-      "rtl/top/oce_bridge.sv",
-      "rtl/top/helmond_oce.sv",
-      "tb/helmond_oce_tb.sv"
+      "build/src/rtl/lib/oce_sync2.sv",
+      "build/src/rtl/lib/oce_reset_sync.sv",
+      "build/src/rtl/lib/oce_clock_mux.sv",
+      "build/src/rtl/lib/oce_lockup_latch.sv",
+      "build/src/rtl/top/oce_ahb_slave.sv",
+      "build/src/rtl/top/oce_bridge.sv",
+      "build/src/rtl/top/helmond_oce.sv",
+      "build/src/tb/helmond_oce_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -67,11 +67,12 @@
       "+test=reload",
       "+test=ahb_errors",
       "+test=direct_shallow",
-      "+test=capture"
+      "+test=capture",
+      "+test=reserve"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/oce_model.py",
+  "model": "build/src/model/oce_model.py",
   "macros": [
     "fakeram7_256x32",
     "fakeregfile_128x64"

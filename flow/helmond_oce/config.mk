@@ -9,10 +9,13 @@ export OCE_ROOT
 export LANE_VIEWS ?= $(OCE_ROOT)/build/oce_lane/results/asap7/oce_lane/base
 
 # synthesis: the lane stays a black box with the ports of its RTL, which slang still elaborates
+ifndef OCE_SOURCE
+$(error OCE_SOURCE names the patched copy of the sources, such as build/src)
+endif
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(OCE_ROOT)/rtl/top/*.sv)) \
-                       $(sort $(wildcard $(OCE_ROOT)/rtl/lib/*.sv)) \
-                       $(sort $(wildcard $(OCE_ROOT)/rtl/lane/*.sv))
+export VERILOG_FILES = $(sort $(wildcard $(OCE_SOURCE)/rtl/top/*.sv)) \
+                       $(sort $(wildcard $(OCE_SOURCE)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(OCE_SOURCE)/rtl/lane/*.sv))
 export SYNTH_BLACKBOXES = oce_lane
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

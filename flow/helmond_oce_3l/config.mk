@@ -4,7 +4,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../helmond_oce/config.mk
 export DESIGN_NAME = helmond_oce_3l
 export DESIGN_NICKNAME = helmond_oce_3l
 export LANE_VIEWS = $(OCE_ROOT)/build_3l/oce_lane_3l/results/asap7/oce_lane_3l/base
-export VERILOG_FILES := $(OCE_ROOT)/rtl/top3l/helmond_oce_3l.sv $(VERILOG_FILES)
+export VERILOG_FILES := $(OCE_SOURCE)/rtl/top3l/helmond_oce_3l.sv $(VERILOG_FILES)
 export SDC_FILE = $(OCE_ROOT)/constraints/helmond_oce_3l/flow.sdc
 export TOP_SDC = $(OCE_ROOT)/constraints/helmond_oce_3l/flow.sdc
 

@@ -5,10 +5,13 @@ export DESIGN_NICKNAME = oce_lane
 OCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export OCE_ROOT
 
-# synthesis
+# synthesis, from the patched copy of the RTL that make writes (OCE_SOURCE)
+ifndef OCE_SOURCE
+$(error OCE_SOURCE names the patched copy of the sources, such as build/src)
+endif
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(OCE_ROOT)/rtl/lane/*.sv)) \
-                       $(sort $(wildcard $(OCE_ROOT)/rtl/lib/*.sv))
+export VERILOG_FILES = $(sort $(wildcard $(OCE_SOURCE)/rtl/lane/*.sv)) \
+                       $(sort $(wildcard $(OCE_SOURCE)/rtl/lib/*.sv))
 export SDC_FILE = $(OCE_ROOT)/constraints/oce_lane/flow.sdc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -94,3 +97,16 @@ export LEAKAGE_SETUP_FLOOR = 25
 export LEAKAGE_HOLD_FLOOR = 10
 # paths across these ports and pins keep their thresholds
 export LEAKAGE_BOUNDARY = node_* code_* cfg_* sts_*
+
+# timing views
+# write_timing_model finds the check arcs without the derates and at ideal slews, and gives the
+# fast view's outputs their latest arrival, so the views read paths into the lane up to 56.5 ps
+# (setup, SS) and 20.5 ps (hold, FF) better than flat timing (run record port-views). The
+# checks are found again with the derates of ports.sdc, setup at the largest data slew and the
+# smallest clock slew and hold the other way round, and the fast view's outputs take the
+# earliest arrival (flow/scripts/view_checks.tcl). The clock ranges hold the slews of the top's
+# trunks at the lane pins of either block (25.0 to 47.1 ps at SS and 21.2 to 43.3 ps at FF on
+# the derivative). The largest data slew becomes each data pin's max_transition, and the
+# smallest lies below the 4.5 ps read at a node pin.
+export LANE_VIEW_CLOCK_SLEW = slow {24 50} typical {22 48} fast {20 46}
+export LANE_VIEW_INPUT_SLEW = 160 3

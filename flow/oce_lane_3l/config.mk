@@ -39,14 +39,3 @@ export SETUP_SLACK_MARGIN = 25
 # Hold repair aims as in the two-lane block. The paths between the two clock pins, which flat
 # timing reads worse than the lane alone, take their extra margin from the flow SDC.
 export HOLD_SLACK_MARGIN = 14.2
-# timing views
-# write_timing_model finds the check arcs without the derates and at ideal slews, and gives the
-# fast view's outputs their latest arrival, so the views read paths into the lane up to 56.5 ps
-# (setup, SS) and 20.5 ps (hold, FF) better than flat timing (run record port-views). The
-# checks are found again with the derates of ports.sdc, setup at the largest data slew and the
-# smallest clock slew and hold the other way round, and the fast view's outputs take the
-# earliest arrival (flow/scripts/view_checks.tcl). The clock ranges hold the slews of the top's
-# trunks at the lane pins (25.0 to 47.1 ps at SS, 21.2 to 43.3 ps at FF). The largest data slew
-# becomes each data pin's max_transition; the smallest lies below the 4.5 ps read at a node pin.
-export LANE_VIEW_CLOCK_SLEW = slow {24 50} typical {22 48} fast {20 46}
-export LANE_VIEW_INPUT_SLEW = 160 3
