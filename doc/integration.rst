@@ -82,6 +82,7 @@ Clocks
 ======
 
 ``core_clk`` runs at 850 MHz and ``hclk`` at 400 MHz, asynchronous to each other.
+Either clock can run slower, in any ratio to the other.
 The insertion delay of ``core_clk`` from the block's pin to its registers is at most 350 ps at SS, so that the chip's tree can balance it with the octree builder and with the consumer of the coded streams.
 The port budgets (Helmond-OCE implementation, Port budgets) count from the mean clock arrival at the block's registers, and the chip's paths to and from the ports must fit them.
 A node input, for example, must reach its pin within 500 ps of the ``core_clk`` edge at the block's registers.
@@ -134,6 +135,8 @@ Resets
 
 ``core_rst_n`` can be asserted at any time, without a clock, and released at any time.
 The block synchronizes its release to ``core_clk``.
+A reset on ``core_rst_n`` cancels the slice in flight, whose words then end without ``code_last``.
+The consumer drops the words of that slice that it has received, and the octree builder starts a new slice once the lane is enabled again.
 
 ``hresetn`` is asserted asynchronously and must be released synchronously to ``hclk``, as AHB-Lite requires.
 Its release has the AHB-Lite input budget of 1,250 ps after the ``hclk`` edge, like every other bus input.

@@ -200,6 +200,7 @@ Node word
      - 0, ignored
 
 The nodes of a slice arrive in breadth-first order, and ``depth`` never falls within a slice.
+A slice can start at a node of any depth.
 A slice holds at most 2**17 nodes.
 
 Output stream
@@ -245,7 +246,7 @@ Every other transfer, an address not listed, a write to a read-only register, a 
      - ``STATUS``
      - read-only
      - 0x1
-     - bit 0 ``idle``, bit 1 ``sweep``, bit 2 ``run`` (accepting nodes), bit 3 ``drain``
+     - exactly one of bit 0 ``idle``, bit 1 ``sweep``, bit 2 ``run`` (from the end of the sweep until the slice's last node word has left the input buffer) and bit 3 ``drain`` (from then until the slice's last output word has left) is set
    * - 0x008
      - ``ORIGIN_XY``
      - read-write, idle only
@@ -318,7 +319,7 @@ The 256-cycle sweep that starts every slice keeps two slices' last words at leas
 AHB-Lite transfers
 ==================
 
-A transfer to a lane register is carried to the lane's ``core_clk`` domain and back, so its data phase has wait states.
+A transfer to a lane register is carried to the lane's ``core_clk`` domain and back, so its data phase has wait states, at most 7 ``hclk`` cycles plus 11 ``core_clk`` cycles of them once the bridge is linked.
 A transfer to ``ID`` or ``LANES`` completes with one wait state.
 IDLE and BUSY transfers get a zero-wait OKAY.
 An ERROR response takes two cycles, as AHB-Lite requires.
@@ -422,6 +423,8 @@ Requests that meet
      - ERROR, unless the lane had answered the transfer before the reset reached the bridge, in which case OKAY; either way the lane's registers take their reset values
    * - any lane transfer while ``core_rst_n`` is asserted or its release has not reached the bridge
      - ERROR, possibly after OKAY wait states, nothing written
+   * - any lane transfer while ``core_clk`` is stopped
+     - ERROR, or wait states until ``core_clk`` runs and then the outcome above. Software accesses the lane registers only while ``core_clk`` runs.
 
 Resets
 ======
@@ -438,7 +441,7 @@ No port accepts a transfer while the logic behind it is in reset.
    * - reset alone
      - effect
    * - ``core_rst_n``
-     - ``node_ready`` and ``code_valid`` fall at once, without a clock edge, and stay 0 until the lanes' registers have left reset. Every lane register, counter, laser table and slice in flight is cleared, and every lane is idle with ``enable`` 0. Lane transfers get ERROR until the release has reached the bridge. ``ID`` and ``LANES`` still answer.
+     - ``node_ready`` and ``code_valid`` fall at once, without a clock edge, and stay 0 until the lanes' registers have left reset. Every lane register, counter, laser table and slice in flight is cleared, and every lane is idle with ``enable`` 0. Lane transfers get ERROR until the release has reached the bridge, at most 7 ``core_clk`` cycles plus 7 ``hclk`` cycles after ``core_rst_n`` rises, and are then held with wait states while the bridge links up. ``ID`` and ``LANES`` still answer.
    * - ``hresetn``
      - ``hreadyout`` is 1 and ``hresp`` 0 from the first ``hclk`` edge in reset. The slave and the hclk side of the bridge return to idle. Lanes keep coding, and their registers, tables and enables are kept. A lane transfer in the first cycles after the release is held with wait states while the bridge links up again (about ten ``hclk`` cycles), then completes.
 

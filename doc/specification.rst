@@ -234,7 +234,7 @@ Clearing the enable never cuts a slice short.
 A slice is in flight from the acceptance of its first word until its last word has left on ``code_*``.
 A lane whose enable is cleared before it accepts a slice's first word becomes idle at once.
 
-The next slice's first word can wait at the input port, or in the input buffer, while the previous slice drains.
+``node_ready`` is 0 in idle, sweep and drain, and in run once the slice's last word has been accepted, so the next slice's first word waits at the input port.
 It is not decoded until the sweep that follows, so a laser table loaded while the lane is idle applies to the whole of the next slice.
 
 Units and pipeline
