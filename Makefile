@@ -47,7 +47,7 @@ check_place = $(call orfs,$(1)) LANE_VIEWS=$(call results,$(LANE_LEVEL)) run \
 rtl_checks = --only lock,design,bench,mutants,coverage
 
 # signoff exits 0 on PARTIAL and OPEN, so the verdict line is read as well, and an ERROR fails
-signoff = signoff run signoff/$(1).toml -D build=$(BUILD) $(2) --out $(BUILD)/signoff/$(3) 2>&1 | tee $(BUILD)/signoff/$(3).log && \
+signoff = mkdir -p $(BUILD)/signoff && signoff run signoff/$(1).toml -D build=$(BUILD) $(2) --out $(BUILD)/signoff/$(3) 2>&1 | tee $(BUILD)/signoff/$(3).log && \
 	grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN) ' $(BUILD)/signoff/$(3).log
 
 .PHONY: sources synth-lane floorplan-lane place-lane views-lane check-place-lane check-place-fault
@@ -382,7 +382,8 @@ BUMPS = --bump-pitch 50 --bump-origin $(bump_origin_$(TOP_LEVEL)) --bump-pad 16
 
 own_checks = check-final-lane check-final-fault check-final-top scan-shift scan-shift-fault four-state \
 	four-state-fault flat-timing flat-timing-fault clock-report clock-report-fault lane-clocks ir-lane ir-top ir-fault \
-	worst-paths worst-paths-fault power-report power-report-fault ir-maps ir-maps-fault hold-report hold-report-fault
+	worst-paths worst-paths-fault power-report power-report-fault ir-maps ir-maps-fault hold-report hold-report-fault \
+	port-paths port-paths-fault
 
 # sign-off with the release bars, in which an open item fails
 SIGNOFF_ARGS ?=

@@ -136,8 +136,9 @@ Resets
 ``core_rst_n`` and ``hresetn`` are both active low and asserted asynchronously.
 The registers themselves take a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
 
-``core_rst_n`` is released through three two-flop synchronizers, one for each lane on that lane's clock, placed beside the lane's clock pins, and one for the shared logic on its own clock.
-The ``core_rst_n`` port itself also forces ``node_ready`` and ``code_valid`` low at the top.
+``core_rst_n`` is released through two-flop synchronizers, one for each lane on that lane's clock, placed beside the lane's clock pins, and one for the shared logic on its own clock.
+Their stages are registers with an asynchronous clear, which synthesis maps to the kit's ``DFFASRHQNx1``, so in simulation too the release reaches the registers of the domain after the edge that makes it.
+The ``core_rst_n`` port itself also forces ``node_ready`` and ``code_valid`` low at the top, and each lane's synchronized reset keeps them low until the lane's registers have left reset, also after a pulse that falls between two edges.
 They fall without a clock edge, and no word moves at the edge where the registers take their reset values.
 
 ``hresetn`` is released by the system synchronously to ``hclk``, and the AHB-Lite slave uses it directly.

@@ -90,3 +90,9 @@ top_supply_layer = "M9"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# The bench's core reset run must fail on the RTL as released, without the handshake mend.
+[[fault]]
+patch = "tests/faults/reset_handshake_released.patch"
+build = "make sources"
+fails = "bench"

@@ -550,17 +550,29 @@ module helmond_oce_tb;
   end
 
   // core reset at the ports
-  int core_release_edges = 0;
+  // The count starts at two because the bench starts in reset, with no fall of core_rst_n to set it.
+  int core_reset_edges = 2;
+
+  always @(negedge core_rst_n) begin
+    core_reset_edges = 2;
+    #(0.01);
+    if (!core_rst_n && (node_ready !== '0 || code_valid !== '0))
+      fail($sformatf("node_ready %b code_valid %b did not fall at once with core_rst_n", node_ready, code_valid));
+  end
+
+  always @(node_ready or code_valid)
+    if (!core_rst_n && (node_ready !== '0 || code_valid !== '0))
+      fail($sformatf("node_ready %b code_valid %b between edges while core_rst_n is asserted", node_ready, code_valid));
 
   always @(posedge core_clk) begin
-    if (!core_rst_n || core_release_edges > 0) begin
+    if (!core_rst_n || core_reset_edges > 0) begin
       if (node_ready !== '0)
         fail($sformatf("node_ready %b while the lanes are in core reset", node_ready));
       if (code_valid !== '0)
         fail($sformatf("code_valid %b while the lanes are in core reset", code_valid));
     end
-    if (core_rst_n && core_release_edges > 0)
-      core_release_edges--;
+    if (core_rst_n && core_reset_edges > 0)
+      core_reset_edges--;
   end
 
   // hreadyout and hresp from the first bus clock edge in reset on
@@ -909,7 +921,6 @@ module helmond_oce_tb;
     repeat (3) @(posedge core_clk);
     #(core_period * 0.37);
     core_rst_n = 1'b1;
-    core_release_edges = 2;
     wait_bridge("start");
   endtask
 
@@ -1220,7 +1231,6 @@ module helmond_oce_tb;
     bus_edge();
     #(hclk_drive);
     core_rst_n = 1'b1;
-    core_release_edges = 2;
     ahb_access(AHB_NOW, 1'b1, lane_reg(0, REG_ORIGIN_XY), 32'h1234_0567, 3'd2, NONSEQ);
     if (ahb_aborted)
       fail("lane 0 ORIGIN_XY write in the first hclk cycle after core reset got no response");
@@ -1255,6 +1265,115 @@ module helmond_oce_tb;
     start_lane(1, SOURCE_RANDOM, SINK_RANDOM);
     if (LANES > 2)
       start_lane(LAST_LANE, SOURCE_RANDOM, SINK_BURSTY);
+    disable_lanes('1);
+    for (int k = 0; k < LANES; k++)
+      finish_lane(k);
+  endtask
+
+  // LASER[i] of every lane, written as 0x1000 + i or at its reset value
+  task automatic check_tables(bit written, string what);
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 64; i++)
+        reg_check(lane_reg(k, REG_LASER + 16'(4 * i)), written ? 32'h1000 + 32'(i) : 32'h0, $sformatf("lane %0d LASER[%0d] %s", k, i, what));
+  endtask
+
+  task automatic run_laser_reset();
+    repeat (150) bus_edge();
+    check_tables(1'b0, "after power-up");
+
+    // every table filled and read back
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < 64; i++)
+        reg_write(lane_reg(k, REG_LASER + 16'(4 * i)), 32'h1000 + 32'(i), $sformatf("lane %0d LASER[%0d]", k, i));
+    check_tables(1'b1, "written");
+
+    // The last transfer before the reset is a table write, so the write data that the lanes hold is
+    // 0x103F, and an entry that takes it in reset instead of 0 is seen.
+    for (int k = 0; k < LANES; k++)
+      reg_write(lane_reg(k, REG_LASER + 16'd252), 32'h103F, $sformatf("lane %0d LASER[63] again", k));
+
+    // core reset for ten cycles
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b1;
+    repeat (150) bus_edge();
+    check_tables(1'b0, "after core reset");
+    for (int k = 0; k < LANES; k++) begin
+      check_reset_values(k, "laser_reset after core reset");
+      reg_check(lane_reg(k, REG_ORIGIN_XY), 32'h0, $sformatf("laser_reset after core reset lane %0d ORIGIN_XY", k));
+    end
+  endtask
+
+  // every lane codes the case from its first node, with code_ready always 1
+  task automatic restart_lanes();
+    for (int k = 0; k < LANES; k++)
+      program_lane(k, 0);
+    start_lane(0, SOURCE_ALWAYS, SINK_ALWAYS);
+    for (int k = 1; k < LANES; k++)
+      start_lane(k, SOURCE_RANDOM, SINK_ALWAYS);
+  endtask
+
+  bit pulse_window = 1'b0;
+
+  always @(node_ready or code_valid)
+    if (pulse_window && (node_ready !== '0 || code_valid !== '0))
+      fail($sformatf("node_ready %b code_valid %b after a core_rst_n pulse, before the second core_clk edge after it", node_ready, code_valid));
+
+  // core_rst_n low for 100 ps, from 50 ps after the edge at which lane 0 presents the word
+  task automatic reset_pulse(int word);
+    forever begin
+      @(posedge core_clk);
+      #(0.05);
+      if (sink_next[0] >= word && code_valid[0] === 1'b1)
+        break;
+    end
+    $display("reset_pulse: core_rst_n pulse at %0.3f ns with lane 0 word %0d of %0d valid", $realtime, sink_next[0], word_count[0]);
+    core_rst_n = 1'b0;
+    pulse_window = 1'b1;
+    for (int k = 0; k < LANES; k++) begin
+      source_drop[k] = 1;
+      sink_armed[k] = 0;
+    end
+    #(0.1);
+    core_rst_n = 1'b1;
+
+    // the lanes' registers leave reset at the second edge, and nothing moves up to it
+    for (int count = 1; count <= 2; count++) begin
+      @(posedge core_clk);
+      if ((code_valid & code_ready) !== '0)
+        fail($sformatf("code_valid %b with code_ready %b at edge %0d after a core_rst_n pulse", code_valid, code_ready, count));
+      if ((node_valid & node_ready) !== '0)
+        fail($sformatf("node_ready %b with node_valid %b at edge %0d after a core_rst_n pulse", node_ready, node_valid, count));
+    end
+    pulse_window = 1'b0;
+  endtask
+
+  task automatic run_reset_pulse();
+    int words [6];
+
+    for (int k = 0; k < LANES; k++)
+      load_case(k, "siblings", 0);
+    words = '{0, 1, word_count[0] / 8, word_count[0] / 2, word_count[0] * 7 / 8, word_count[0] - 1};
+    foreach (words[i]) begin
+      restart_lanes();
+      reset_pulse(words[i]);
+      wait_bridge("reset_pulse");
+      for (int k = 0; k < LANES; k++) begin
+        check_reset_values(k, $sformatf("after pulse %0d", i));
+        reg_check(lane_reg(k, REG_ORIGIN_XY), 32'h0, $sformatf("after pulse %0d lane %0d ORIGIN_XY", i, k));
+        reg_check(lane_reg(k, REG_LASER), 32'h0, $sformatf("after pulse %0d lane %0d LASER[0]", i, k));
+        reg_check(lane_reg(k, REG_LASER + 16'd252), 32'h0, $sformatf("after pulse %0d lane %0d LASER[63]", i, k));
+      end
+    end
+
+    // a long core reset, then the whole slice on every lane
+    core_reset_assert();
+    repeat (10) @(posedge core_clk);
+    #(core_period * 0.37);
+    core_rst_n = 1'b1;
+    wait_bridge("reset_pulse");
+    restart_lanes();
     disable_lanes('1);
     for (int k = 0; k < LANES; k++)
       finish_lane(k);
@@ -2007,7 +2126,11 @@ module helmond_oce_tb;
     reset_all();
     case (test)
       "workload": run_workload();
-      "core_reset": run_core_reset();
+      "core_reset": begin
+        run_laser_reset();
+        run_core_reset();
+        run_reset_pulse();
+      end
       "hclk_reset": run_hclk_reset();
       "carry": run_case("carry", SINK_BURSTY, SINK_SPARSE);
       "back_to_back": run_back_to_back();
