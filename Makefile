@@ -72,7 +72,7 @@ sources:
 	for patch in $(SOURCE_PATCHES); do \
 	  patch -s -d $$copy -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done && \
-	rsync -r --checksum --delete $$copy/ $(BUILD)/src/ && \
+	flock $(BUILD)/src.lock rsync -r --checksum --delete $$copy/ $(BUILD)/src/ && \
 	rm -rf $$copy
 
 # lane
