@@ -283,14 +283,14 @@ four-state:
 
 four-state-fault:
 	mkdir -p $(BUILD)/four_state_fault
-	sed '/if (!hresetn) begin/,/end else/{/ready <= 1.b1;/d}' rtl/top/oce_ahb_slave.sv \
+	sed '/if (!hresetn) begin/,/end else/{/ready <= 1.b1;/d}' $(BUILD)/src/rtl/top/oce_ahb_slave.sv \
 	  > $(BUILD)/four_state_fault/oce_ahb_slave.sv
-	! cmp -s rtl/top/oce_ahb_slave.sv $(BUILD)/four_state_fault/oce_ahb_slave.sv
+	! cmp -s $(BUILD)/src/rtl/top/oce_ahb_slave.sv $(BUILD)/four_state_fault/oce_ahb_slave.sv
 	! scripts/four_state.sh --design $(TOP_LEVEL) --substitute $(BUILD)/four_state_fault/oce_ahb_slave.sv \
 	  --out $(BUILD)/four_state_fault
-	sed 's/assign gate_enable = enable | ~core_rst_n;/assign gate_enable = enable;/' rtl/lib/oce_clock_gate.sv \
+	sed 's/assign gate_enable = enable | ~core_rst_n;/assign gate_enable = enable;/' $(BUILD)/src/rtl/lib/oce_clock_gate.sv \
 	  > $(BUILD)/four_state_fault/oce_clock_gate.sv
-	! cmp -s rtl/lib/oce_clock_gate.sv $(BUILD)/four_state_fault/oce_clock_gate.sv
+	! cmp -s $(BUILD)/src/rtl/lib/oce_clock_gate.sv $(BUILD)/four_state_fault/oce_clock_gate.sv
 	! scripts/four_state.sh --design $(TOP_LEVEL) --substitute $(BUILD)/four_state_fault/oce_clock_gate.sv \
 	  --out $(BUILD)/four_state_fault
 

@@ -82,6 +82,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# The repair after global routing aims further below the slew limit, because the router's
+# estimate of a long net's wire can read a quarter under the extraction (lane 0's scan_out[5]
+# to the bridge: 19.2 fF against 25.5 fF, 326 ps at the flop's SI pin, run release-1.4-a).
+export GLOBAL_ROUTE_SLEW_MARGIN = 30
 export PRE_GLOBAL_ROUTE_TCL = $(OCE_ROOT)/flow/scripts/top_pre_global_route.tcl
 
 

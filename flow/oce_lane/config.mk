@@ -56,7 +56,13 @@ export POST_GLOBAL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(OCE_ROOT)/flow/scripts/post_detail_place.tcl
 
 # clock tree
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Buffers and clock gates are SLVT, and the tree builder's delay buffers ahead of the ungated
+# registers are trimmed. With LVT buffers the laser table's gated branches took the array_clk
+# tree to 223.3 ps at SS against the plan's 210 ps, and the block's core_clk skew to 80.5 ps
+# (run release-1.4-a).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CLOCK_GATE_VT = SL
+export TRIM_DELAY_BUFFERS = 1
 # The stock clusters of about eight registers gave the ungated registers 156 leaf buffers and
 # 134 dummy loads. Leaves of up to 24 registers within 25 um need 58 and 12.
 export CTS_CLUSTER_SIZE = 24

@@ -25,12 +25,8 @@ export SCAN_IN_BUFFERS = 1
 export PORT_BUFFERS_AT_PINS = 1
 
 # clock tree
-# The tree has 185 ps at SS, against 196 to 206 ps for the two-lane block's LVT tree, because
-# the far lane's trunk is longer. Its buffers and clock gates are SLVT, and the tree builder's
-# delay buffers ahead of the ungated registers are trimmed.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export CLOCK_GATE_VT = SL
-export TRIM_DELAY_BUFFERS = 1
+# The tree has 185 ps at SS, against the two-lane block's 210 ps, because the far lane's trunk is
+# longer.
 # Repair after the tree and after global routing aims at 25 ps of setup slack, not 0, since the
 # lane's target is +15 ps at sign-off. In run lane3l-2 the repair after the tree left +34.7 ps on
 # placement estimates, global routing took 33 ps of it, and the repair there did nothing at

@@ -1,3 +1,6 @@
+# margin of the repair after global routing
+set ::env(SLEW_MARGIN) $::env(GLOBAL_ROUTE_SLEW_MARGIN)
+
 # The trunks of the northern lanes run east to their pins in the channel below each lane, where
 # the router took 55 um of each on M2 at 46 ohm/um (runs top-freeze-3 and top-close-2), and lane
 # 1's pins came 8 to 18 ps after their estimates. M2 is taken out of those channels, so the runs
