@@ -210,12 +210,34 @@ route-top: cts-top
 	$(top) route
 	cp $(call results,$(TOP_LEVEL))/5_route.odb $(BUILD)/$(TOP_LEVEL)/routed.odb
 
+# The lane views' slew limit and hold checks at the lane pins leave a few misses that only the
+# routed top shows. A scripted stage on the routed top (flow/scripts/top_eco.tcl) buffers those
+# pins and repairs hold at the lane paths, on the top's extracted parasitics, and the final
+# report and GDS are then made again without the lane pins' matching, which has already run.
+top_eco_home = $(abspath $(BUILD))/$(TOP_LEVEL)/eco
+top_eco_results = $(top_eco_home)/results/asap7/$(TOP_LEVEL)/$(VARIANT)
+top_eco = $(top) WORK_HOME=$(top_eco_home) PRE_FINAL_REPORT_TCL=
+# flat timing wants 5 ps of hold at FF and 15 ps of setup at SS, and the views read within 5 ps
+TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_SETUP_MARGIN ?= 20
+
+$(top_eco_results)/6_final.odb: $(call results,$(TOP_LEVEL))/6_final.odb flow/scripts/top_eco.tcl
+	rm -rf $(top_eco_home)
+	mkdir -p $(top_eco_results)
+	cp $(call results,$(TOP_LEVEL))/6_final.odb $(top_eco_results)/6_0_routed.odb
+	cp $(call results,$(TOP_LEVEL))/6_final.sdc $(top_eco_results)/6_0_routed.sdc
+	$(top_eco) ECO_START_SPEF=$(call results,$(TOP_LEVEL))/6_final.spef ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=top_eco
+	cp $(top_eco_results)/6_0_routed.sdc $(top_eco_results)/6_1_fill.sdc
+	cp $(top_eco_results)/6_0_routed.sdc $(top_eco_results)/6_final.sdc
+	$(top_eco) do-6_report do-gds
+
 final-top: route-top
 	$(top) finish
-	cp $(call results,$(TOP_LEVEL))/6_final.odb $(BUILD)/$(TOP_LEVEL)/final.odb
-	cp $(call results,$(TOP_LEVEL))/6_final.gds $(BUILD)/$(TOP_LEVEL)/final.gds
-	cp $(call results,$(TOP_LEVEL))/6_final.v $(BUILD)/$(TOP_LEVEL)/final.v
-	cp $(call results,$(TOP_LEVEL))/6_final.spef $(BUILD)/$(TOP_LEVEL)/final.spef
+	$(MAKE) --no-print-directory $(top_eco_results)/6_final.odb
+	for view in odb gds v spef; do \
+	  cp $(top_eco_results)/6_final.$$view $(BUILD)/$(TOP_LEVEL)/final.$$view || exit 1; \
+	done
 
 # The bumps' source points for sign-off follow the core and the M9 straps, so they are written
 # again from the routed top whenever either changes, and committed.
