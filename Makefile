@@ -232,11 +232,16 @@ $(top_eco_results)/6_final.odb: $(call results,$(TOP_LEVEL))/6_final.odb flow/sc
 	cp $(top_eco_results)/6_0_routed.sdc $(top_eco_results)/6_final.sdc
 	$(top_eco) do-6_report do-gds
 
+# The derivative's top meets the slew limit and hold at its lane pins without the stage (run
+# release-1.4-b-3l), and is built without it.
+TOP_ECO ?= 1
+final_top_results = $(if $(filter 1,$(TOP_ECO)),$(top_eco_results),$(call results,$(TOP_LEVEL)))
+
 final-top: route-top
 	$(top) finish
-	$(MAKE) --no-print-directory $(top_eco_results)/6_final.odb
+	$(if $(filter 1,$(TOP_ECO)),$(MAKE) --no-print-directory $(top_eco_results)/6_final.odb)
 	for view in odb gds v spef; do \
-	  cp $(top_eco_results)/6_final.$$view $(BUILD)/$(TOP_LEVEL)/final.$$view || exit 1; \
+	  cp $(final_top_results)/6_final.$$view $(BUILD)/$(TOP_LEVEL)/final.$$view || exit 1; \
 	done
 
 # The bumps' source points for sign-off follow the core and the M9 straps, so they are written
@@ -465,7 +470,7 @@ SOURCE_PATCHES_3L = eco/eco2_reset_sync.patch eco/eco2_reset_handshake.patch
 
 %-3l:
 	$(MAKE) --no-print-directory $* BUILD=$(BUILD_3L) LANE_LEVEL=oce_lane_3l TOP_LEVEL=helmond_oce_3l \
-	  FAR_LANE='u_block/g_lane[2].u_lane' SOURCE_PATCHES='$(SOURCE_PATCHES_3L)'
+	  FAR_LANE='u_block/g_lane[2].u_lane' SOURCE_PATCHES='$(SOURCE_PATCHES_3L)' TOP_ECO=0
 
 # hand-off set and release reports
 include $(wildcard mk/*.mk)

@@ -486,6 +486,7 @@ The near lane's trunks are delayed at the multiplexer end by BUFx2 stages, until
 M2 is taken out of the channel below the far lane, so that its trunks run east on M4.
 After routing, the two pins of each lane are matched on extracted parasitics by the threshold voltage of the buffers on their trunks, which moves no cell or wire.
 They are matched at FF with the ``array_clk`` pin 3 ps ahead, because the lane's thinnest paths between its two trees run from ``core_clk`` registers to the packer, and no pin may pass 115 ps at SS.
+On the two-lane block a stage on the routed top then buffers every lane input over 100 ps of slew or more than 60 um from its driver, because the lane views hold each data pin to 160 ps and slews read before extraction lie up to a third under sign-off's, and repairs hold at the lane paths to 10 ps on the extracted parasitics (``flow/scripts/top_eco.tcl``).
 
 Inside a lane the tree builder hangs each clock gate on the tree like a register and builds the gated subtree below it.
 After the tree is built, a buffer that feeds only a gate is bypassed, so are the root buffers of gated subtrees of up to 48 registers, and each gate is sized for what it then drives.
@@ -496,7 +497,8 @@ In release 1.0 the trunks take 91.4 to 116.7 ps at SS, so the four lane pins lie
 ``core_clk`` insertion is 314.4 ps with 58.2 ps of skew at SS, and the lane's registers alone span 30.9 ps (``make lane-clocks``, run lane-close-2).
 
 The shared registers are balanced to the mean arrival at the lanes' registers.
-Clock buffers and clock gates are LVT, and the trunks and test clock multiplexers SLVT, except for trunk buffers that the matching moves to LVT or RVT.
+The top's clock buffers are LVT, and the trunks and test clock multiplexers SLVT, except for trunk buffers that the matching moves to LVT or RVT.
+Inside the lane the tree buffers and clock gates are SLVT, and the delay buffers that the tree builder puts ahead of the ungated registers are bypassed while those registers come more than half a buffer after the gated ones. With LVT buffers the two-lane lane's ``array_clk`` tree took 223.3 ps at SS, over its plan (run release-1.4-a).
 The SRAMs' clock pins are balanced with the registers around them rather than put on a tree of their own.
 
 ``scan_clk_0`` and ``scan_clk_1`` reach the ``core_clk`` pins of lanes 0 and 1, and ``scan_clk_2`` reaches both ``array_clk`` pins, each through that pin's multiplexer and trunk.
@@ -658,8 +660,7 @@ The wider and lower strip leaves about 16.6 um of rows above the 42 um planar bu
 Lane 2's pins are 208 um of trunk from the clock pins.
 Trunks over two stages take BUFx16f drivers, the top's clock nets are routed on M6 and M7 (so the channels keep their M2), and a lane's reset synchronizer hangs on the trunk one stage before the pin.
 On the placed top this gives 126.0 to 138.2 ps at the six lane pins at SS (run top3l-trunks-2).
-Inside the lane the tree buffers and clock gates are SLVT.
-After the tree, the delay buffers that the tree builder puts ahead of the ungated registers are bypassed while those registers come more than half a buffer after the gated ones.
+The lane's tree is built as in the two-lane block.
 
 The lane's M5 straps stand at half the two-lane pitch (1.35 um), because the whole lane shifts in one group.
 In shift both clock pins of lane K take ``scan_clk_K``, and the lane is stitched as 8 chains of all its flops, each entering through a buffer at its ``scan_in`` pin.
