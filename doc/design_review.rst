@@ -9,6 +9,7 @@ Findings DR-28 to DR-32 come from a reading of the reports, run records, constra
 Findings DR-33 to DR-40 come from a reading of release 1.0 (runs lane-close-2 and top-close-5) and of one ``make signoff`` from a clean checkout of it.
 Findings DR-41 to DR-45 come from a review of the plan for the three-lane derivative, and DR-46 to DR-48 from a reading of release 1.1.
 Findings DR-49 to DR-52 come from a review of the plan for ECO 1 (release 1.3), which adds ``SLICE_BYTES`` to release 1.2's routed two-lane block.
+Findings DR-53 and DR-54 come from RTL simulation of release 1.3's resets at the block's ports, and apply to both blocks.
 Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -279,4 +280,14 @@ Bench runs are named by their ``+test`` argument.
      - The two-lane lane reads 0.528% at 1.25 times the shift workload against the 0.5% share of DR-44, and an ECO that keeps the grid and adds shifting flops cannot recover it.
      - medium
      - The share stays a listed miss inherited from release 1.1 and is reported again on the ECO'd lane. The 3% limit per rail holds.
-     - ``make ir-lane ir-top`` on the ECO'd block (run record eco1)
+     - ``make ir-lane ir-top`` on the ECO'd block (run record eco1). Release 1.4's lane, laid out again with its SLVT tree, reads 0.473% (run release-1.4-d)
+   * - DR-53
+     - The laser table's clear rests on the gated ``array_clk`` edge at which the lane's reset synchronizer releases. Its two stages were instances of the kit's ``DFFASRHQNx1``, whose simulation models change ``QN`` in the same time step as the edge, so a simulator may let the entries see the release there and take the request's write data. The table then reads the last written word after ``core_rst_n`` (reported for Icarus and Verilator). The project's bench with Verilator 5.046 and Icarus 13 does not show it at the ports.
+     - medium
+     - The synchronizer's stages are written as registers with an asynchronous clear, which synthesis maps to the same kit cell, so every register of the domain sees the release after the edge, in simulation as in the netlist.
+     - ``+test=core_reset`` reads every laser entry after power-up and after a core reset that follows table writes (passes with either synchronizer), equivalence and gate-level simulation of each level (run record release-1.4)
+   * - DR-54
+     - A ``core_rst_n`` pulse that falls between two edges opens ``code_valid`` again as soon as it ends, while the lane's synchronized reset stays low until the second edge after it and the lane's registers still hold their values. A word then moves at the edge where the registers take their reset values.
+     - serious
+     - ``node_ready`` and ``code_valid`` are gated with each lane's synchronized reset as well as with the port, so they stay 0 until the lane's registers have left reset.
+     - ``+test=core_reset`` pulses ``core_rst_n`` at six points of a slice, the bench's core reset check covers such pulses in every run, and a fault target of each top level builds the blocks without the gate and must fail the bench

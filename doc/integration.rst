@@ -372,8 +372,8 @@ The release run builds that set (``make handoff-3l``) and reads each view back: 
 OpenSTA's ``write_timing_model``, which writes every Liberty view of this project, sets the derates aside, finds each check as a scalar at the slews that its session gives the ports (none, since the views' constraints leave the driving cell out), and gives each output its latest arrival for hold too.
 The derivative's lane views have their checks found again with the derates and at the slew ranges of the lane pins, and their outputs at FF take the earliest arrival (``flow/scripts/view_checks.tcl``), so they read every lane pin within 3.3 ps of flat timing (``make port-paths-3l``, run release-1.2-c); written by ``write_timing_model`` alone they read up to 56.5 ps of setup and 20.5 ps of hold better (run port-views-a).
 Each data pin of those views carries a ``max_transition`` of 160 ps, the largest slew at which their setup checks hold.
-Release 1.2's two-lane lane views are written by ``write_timing_model`` alone, and read up to 94.5 ps of setup and 16.4 ps of hold better than flat timing (run port-views-2l); release 1.3's have their checks found again as the derivative's do.
-The block's own views in both hand-off sets are written on the flat design, as described under Hand-off views, and read every block port within 2.4 ps of flat timing at SS and FF (runs views-2l-e and views-3l-e), where release 1.2's read up to 170 ps off.
+The two-lane lane views have their checks found again as the derivative's do, from release 1.3 on.
+The block's own views in both hand-off sets are written on the flat design, as described under Hand-off views, and read every block port within 1.8 ps of flat timing at SS and FF (runs release-1.4-d and release-1.4-b-3l).
 
 Release 1.3
 ===========
@@ -388,3 +388,13 @@ What changes for an integrator:
 * The lane views on which the top is timed, and the block's own Liberty views, read every port within 5 ps of flat timing, so the block's boundary can be timed on its views at the func constraints' drive and load.
 * The lane's views hold each timed data pin to a 160 ps slew, and the top buffers the release's nets that exceeded it.
 
+Release 1.4
+===========
+
+Release 1.4 keeps the ports, pins, outlines, register map and ``ID`` of release 1.3 (two lanes) and release 1.2 (three lanes), and lays both blocks out again (Helmond-OCE run record release-1.4).
+What changes for an integrator:
+
+* ``node_ready`` and ``code_valid`` stay 0 after a ``core_rst_n`` pulse between two edges until the lanes' registers have left reset, at the second edge after the pulse.
+* Each lane's laser table reads 0 after ``core_rst_n`` in RTL simulation as in the netlist.
+* The two-lane block's chains hold 364 or 365 flops each, and the hand-off set's chain definition is the one its flow writes.
+* Both hand-off sets are built from the new databases, so their GDS, LEF, Liberty, netlists and SPEF replace the earlier releases'.

@@ -4,7 +4,8 @@ Releases
 
 The product is the two-lane block ``helmond_oce`` with its hardened lane ``oce_lane``.
 Release 1.2 adds the three-lane derivative ``helmond_oce_3l`` with ``oce_lane_3l``, and keeps the two-lane block as it was.
-Every release is built from a clean checkout into an empty build folder and signed off with the release bars.
+Release 1.3 is ECO 1 on the two-lane block, and release 1.4 mends the lane reset in both blocks and lays both out again from the patched RTL.
+Releases 1.0 to 1.3 were built from a clean checkout into an empty build folder and signed off with the release bars. Release 1.4's databases were built in steps across three commits whose inputs to each step are equal, as its run record says, and signed off with the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +22,12 @@ Every release is built from a clean checkout into an empty build folder and sign
    * - 1.2
      - ``6595bb0``
      - release-1.2-c and release-1.2-c-two-lane (:doc:`release_1_2`)
+   * - 1.3
+     - ``f342b0b``
+     - eco1-d and release-1.3 (:doc:`eco1`)
+   * - 1.4
+     - ``9d55c24``
+     - release-1.4-c and release-1.4-b-3l (:doc:`release_1_4`)
 
 After ``ea08644`` the two-lane flow changed only in options that are off there, and its release run still gives release 1.1's figures (runs release-1.2-a-two-lane to release-1.2-c-two-lane).
 The commits between ``6595bb0`` and the release record ``e223729`` add documents, run records and report copies only.
@@ -187,6 +194,28 @@ Throughput scales with the lane count. The statement of work's 2.55 Gbins/s assu
 Mutants: the lane's bench catches 27 of 30 and 19 of 20 in control logic, the two-lane top's 30 of 30 and 20 of 20, and the three-lane top's 30 of 30 and 17 of 20.
 The four lane survivors are argued equivalent in the testbench README (tb/README.rst).
 Coverage by the sign-off command reaches 100% of the lines and branches at every level, and CI runs it.
+
+Release 1.4
+===========
+
+Release 1.4 mends two faults of the lane reset in both blocks (DR-53, DR-54) and lays every level out again with the flow, from the copy of the frozen RTL that ``make sources`` patches (run record :doc:`release_1_4`).
+The two-lane block carries ECO 1's RTL change in that copy, so ``SLICE_BYTES`` and the ``ID`` value 0x0CE0_0101 are now synthesized with the lane and the top, and ECO 1's stages are no longer part of the build.
+The two-lane lane takes the derivative's clock tree settings (SLVT buffers and clock gates, trimmed delay buffers), and both tops repair after global routing 30% below the slew limit.
+
+Every level gives ``SIGNOFF PASS`` with the release bars (runs release-1.4-b, release-1.4-d and release-1.4-b-3l), with the locked limits unchanged, and every own check and fault target passes and both hand-off sets are built and read back, except three own-check misses that ``signoff/pending`` lists (run record :doc:`release_1_4`).
+
+Known misses of release 1.4:
+
+- The two-lane lane views read ``code_data[4]`` at SS 8.3 and 8.7 ps, and lane 1's ``sts_rdata[24]`` 5.8 ps, better than flat timing, over the 5 ps aimed at (DR-46). Flat timing passes.
+- The derivative's trunk to lane 0's ``array_clk`` pin reads 145.1 ps at SS against the plan's 145 ps. Insertion and skew meet the specification.
+- The derivative's lane views read lane 1's ``sts_rdata[16]`` 5.2 ps better than flat timing at SS.
+
+Weak points of release 1.4:
+
+- No bench run fails on the released reset synchronizer, in Verilator 5.046 or Icarus 13, so its mend has no fault target.
+- The two-lane block's ``core_clk`` skew at SS is 71.6 ps of its 80 ps, against 44.3 ps in release 1.3, and the cause was not read register by register.
+- The two-lane top's closing stage (``flow/scripts/top_eco.tcl``) repeats most of ECO 1's top stage, which stays in the tree as it ran at ``9194e1e``.
+- The floorplan check's rule of 5% within each clock group of a lane's chains still has no fault target of its own.
 
 Release 1.3
 ===========

@@ -924,5 +924,109 @@ A timing figure that passes through a memory rests on its typical view with 10% 
      - 218.2
      - 1,932
      - 
+   * - :doc:`release-1.4-a <release_1_4>`
+     - ``oce_lane``
+     - reset mends, ECO 1
+     - 108.00 x 71.82
+     - routed from synthesis (4540ee5), sign-off with --record: SIGNOFF PASS; array_clk tree 223.3 ps against 210
+     - +20.7
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 3,651.6
+     - 25,886
+     - 
+   * - :doc:`release-1.4-a <release_1_4>`
+     - ``helmond_oce``
+     - reset mends, ECO 1
+     - 117.18 x 163.08
+     - routed (4540ee5), SIGNOFF FAIL: slew 325.8 ps at a bridge SI pin; core_clk skew 80.5 ps at SS (flat)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`release-1.4-a-3l <release_1_4>`
+     - ``oce_lane_3l``
+     - reset mends
+     - 133.38 x 58.86
+     - routed from synthesis (4540ee5), sign-off with --record: SIGNOFF PASS, equal to release 1.2
+     - +20.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 3,629.9
+     - 25,897
+     - 
+   * - :doc:`release-1.4-a-3l <release_1_4>`
+     - ``helmond_oce_3l``
+     - reset mends
+     - 142.56 x 198.72
+     - routed (4540ee5), SIGNOFF FAIL: slew 326.5 ps at a bridge SI pin
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`release-1.4-b <release_1_4>`
+     - ``oce_lane``
+     - reset mends, ECO 1
+     - 108.00 x 71.82
+     - from the tree (9d55c24), SLVT tree: SIGNOFF PASS with --record and with --release; lane trees 167.5 to 185.8 ps
+     - +25.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 3,639.7
+     - 25,688
+     - 
+   * - :doc:`release-1.4-c <release_1_4>`
+     - ``helmond_oce``
+     - reset mends, ECO 1
+     - 117.18 x 163.08
+     - from global placement (9d55c24): SIGNOFF FAIL, 5 lane pins up to 172.0 ps of slew against 160, hold -0.9 ps in capture at FF
+     - 
+     - 
+     - -0.9
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`release-1.4-d <release_1_4>`
+     - ``helmond_oce``
+     - reset mends, ECO 1
+     - 117.18 x 163.08
+     - closing stage on the routed top (a3006a2), 54 cells: SIGNOFF PASS with --record and with --release; flat +24.3 / +8.9 ps; lane views' code_data[4] 8.7 ps missed
+     - +25.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 227.3
+     - 2,043
+     - 
+   * - :doc:`release-1.4-b-3l <release_1_4>`
+     - ``helmond_oce_3l``
+     - reset mends
+     - 142.56 x 198.72
+     - from global routing (9d55c24), repair 30% below the slew limit: SIGNOFF PASS with --record and with --release at both levels; flat +20.5 / +8.4 ps; trunk 145.1 ps and one view error 5.2 ps missed
+     - +21.2
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 246.2
+     - 2,277
+     - 
 
 Hold of the placed runs is shown before any clock tree or hold repair, and only says that the memories' 50 ps input hold is not met by bare wires.
