@@ -314,7 +314,11 @@ The flush alone shifts five times and only the byte left in ``cache`` is kept ba
 To read them as a pair, software reads ``SLICES``, then ``SLICE_BYTES``, then ``SLICES`` again.
 When both ``SLICES`` reads are equal, ``SLICE_BYTES`` holds the length of the slice with that count.
 Otherwise a further slice was delivered between the reads, and the three reads are repeated.
-The 256-cycle sweep that starts every slice keeps two slices' last words at least 256 ``core_clk`` cycles apart, which is longer than three lane transfers, so a repeat is needed at most once.
+The 256-cycle sweep that starts every slice keeps two slices' last words at least 256 ``core_clk`` cycles apart.
+When the reads follow each other with no idle cycle or other transfer between them, the lane reads its register for each transfer at most 8 ``hclk`` cycles plus 11 ``core_clk`` cycles after it read it for the transfer before, which is one data phase with the wait states given under AHB-Lite transfers.
+The six reads of a try and its repeat then lie within 40 ``hclk`` cycles plus 55 ``core_clk`` cycles, at most 255 ``core_clk`` cycles while ``hclk`` runs at no less than a fifth of ``core_clk``'s frequency.
+The slice that tore the first try was counted after its first read, so the next slice is counted after the repeat's last read, and a repeat is needed at most once.
+With a slower ``hclk``, or with other transfers between the reads, more repeats can be needed, and the two ``SLICES`` reads still tell a good pair from a torn one.
 
 AHB-Lite transfers
 ==================
